@@ -9,8 +9,8 @@ BUILD     := $(CURDIR)/build/flow
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES)
 
-.PHONY: slice-synth slice-floorplan slice-place slice-check slice-check-negative slice-cts slice-abstract \
-        engine-synth engine-floorplan engine-place flow-ci ci images slice-place-checks-negative
+.PHONY: slice-synth slice-floorplan slice-place slice-check slice-check-negative slice-cts slice-route slice-final slice-views \
+        engine-synth engine-floorplan engine-place engine-cts engine-route engine-final flow-ci ci images slice-place-checks-negative
 
 # ----------------------------------------------------------------------------
 # Stage inputs
@@ -64,15 +64,28 @@ slice-check: slice-place
 	$(OPENROAD) -python -no_init -no_splash -exit flow/scripts/check_floorplan.py \
 	    --odb $(SLICE_RESULTS)/3_place.odb --config $(SLICE_CONFIG) $(CHECK_ARGS)
 
+SLICE_CTS_INPUTS       = flow/scripts/pre_cts.tcl flow/scripts/slice_pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/sram_clock_tap.tcl \
+                         flow/scripts/scan_stitch.tcl
+
 slice-cts: slice-place
-	$(call restage,$(SLICE_WORK),cts,flow/scripts/post_cts.tcl,$(SLICE_CONFIG),Clock tree,$(SLICE))
+	$(call restage,$(SLICE_WORK),cts,$(SLICE_CTS_INPUTS),$(SLICE_CONFIG),Clock tree,$(SLICE))
 	$(SLICE) cts
 
-# The engine is placed against an early abstract of the slice with its clock
-# tree, one session a corner so that each view keeps its own corner's delays.
-slice-abstract: slice-cts
-	$(SLICE) do-generate_abstract ABSTRACT_SOURCE=4_cts CORNERS=slow
-	$(SLICE) do-generate_abstract ABSTRACT_SOURCE=4_cts CORNERS=fast
+slice-route: slice-cts
+	$(call restage,$(SLICE_WORK),route,/dev/null,$(SLICE_CONFIG),Routing,$(SLICE))
+	$(SLICE) route
+
+slice-final: slice-route
+	$(SLICE) finish
+
+# One session a corner, so that each view keeps its own corner's delays, and
+# without the clock port's driver, which would count into every arc.
+SLICE_VIEW = $(SLICE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/block_views.tcl VIEW_SOURCE=6_final
+
+slice-views: slice-final
+	$(SLICE_VIEW) CORNERS=slow
+	$(SLICE_VIEW) CORNERS=fast
+	$(SLICE_VIEW) CORNERS=typical VIEW_LEF=1
 
 # ----------------------------------------------------------------------------
 # Engine top
@@ -88,7 +101,7 @@ ENGINE_FLOORPLAN_INPUTS = flow/scripts/scan_swap.tcl flow/scripts/engine_floorpl
 ENGINE_PLACE_INPUTS     = flow/scripts/engine_pins.tcl flow/scripts/scan_stitch.tcl flow/scripts/region_members.tcl \
                           flow/scripts/place_checks.tcl flow/scripts/place_report.tcl
 
-engine-synth: slice-abstract
+engine-synth: slice-views
 	$(call restage,$(ENGINE_WORK),synth,$(ENGINE_SYNTH_INPUTS),$(ENGINE_CONFIG),Design|Synthesis,$(ENGINE))
 	$(ENGINE) synth
 
@@ -99,6 +112,20 @@ engine-floorplan: engine-synth
 engine-place: engine-floorplan
 	$(call restage,$(ENGINE_WORK),place,$(ENGINE_PLACE_INPUTS),$(ENGINE_CONFIG),Placement,$(ENGINE))
 	$(ENGINE) place
+
+ENGINE_CTS_INPUTS       = flow/scripts/pre_cts.tcl flow/scripts/engine_pre_cts.tcl flow/scripts/post_cts.tcl \
+                          flow/scripts/scan_stitch.tcl
+
+engine-cts: engine-place
+	$(call restage,$(ENGINE_WORK),cts,$(ENGINE_CTS_INPUTS),$(ENGINE_CONFIG),Clock tree,$(ENGINE))
+	$(ENGINE) cts
+
+engine-route: engine-cts
+	$(call restage,$(ENGINE_WORK),route,/dev/null,$(ENGINE_CONFIG),Routing,$(ENGINE))
+	$(ENGINE) route
+
+engine-final: engine-route
+	$(ENGINE) finish
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -139,3 +166,8 @@ images:
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/scripts/save_layout.tcl
 	LAYOUT_ODB=$(ENGINE_RESULTS)/3_place.odb LAYOUT_PNG=runs/img/engine_place_small.png LAYOUT_WIDTH=600 \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/scripts/save_layout.tcl
+
+# ----------------------------------------------------------------------------
+# Simulation, coverage and layout checks
+# ----------------------------------------------------------------------------
+-include $(sort $(wildcard mk/*.mk))

@@ -29,7 +29,13 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 # ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+
+# The slice's timing views are written without the clock's driver, which the
+# view would count into every arc. The engine's tree drives the pin instead.
+if {![info exists ::env(ACL_TIMING_VIEW)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
+}
 set_load 5 [all_outputs]
 
 # ----------------------------------------------------------------------------

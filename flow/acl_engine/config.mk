@@ -20,6 +20,7 @@ export SDC_FILE          = $(CONSTRAINTS_DIR)/acl_engine.sdc
 export SLICE_VIEWS       = $(PROJECT_DIR)/build/flow/acl_slice/results/asap7/acl_slice/base
 export ADDITIONAL_LEFS   = $(SLICE_VIEWS)/acl_slice.lef
 export ADDITIONAL_LIBS   = $(SLICE_VIEWS)/acl_slice_slow.lib
+export ADDITIONAL_GDS    = $(SLICE_VIEWS)/6_final.gds
 
 # RVT comes first, so flip-flops, ties and clock buffers are RVT. With SLVT
 # offered, the mapper put 39% of the slice's cells there, over the 25% limit,
@@ -82,7 +83,8 @@ export POST_DETAIL_PLACE_TCL   = $(FLOW_SCRIPTS)/place_report.tcl
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-export CTS_BUF_LIST            = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+export CTS_BUF_LIST            = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL             = $(FLOW_SCRIPTS)/engine_pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING  = 1
 export FLOW_SDC                = $(SDC_FILE)
 export POST_CTS_TCL            = $(FLOW_SCRIPTS)/post_cts.tcl

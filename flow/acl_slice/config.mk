@@ -87,8 +87,17 @@ export POST_DETAIL_PLACE_TCL   = $(FLOW_SCRIPTS)/place_report.tcl
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-export CTS_BUF_LIST            = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+# LVT clock buffers cut the insertion delay from 420 to 340 ps at SS, and with
+# it the derate that every input and shift link must cover in hold.
+export CTS_BUF_LIST            = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL             = $(FLOW_SCRIPTS)/slice_pre_cts.tcl
+export SRAM_CLOCK_LEAD_PS      = 80
 export SKIP_CTS_REPAIR_TIMING  = 1
 export FLOW_SDC                = $(SDC_FILE)
 export POST_CTS_TCL            = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN       = 10
+
+# ----------------------------------------------------------------------------
+# Timing views
+# ----------------------------------------------------------------------------
+export TYPICAL_LIB_FILES       = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

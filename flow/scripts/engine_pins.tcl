@@ -20,10 +20,10 @@ proc ports {pattern} {
 # ----------------------------------------------------------------------------
 # Edges
 # ----------------------------------------------------------------------------
-# Keys and the main clock and reset enter on the west edge beside the key
-# queue, results leave on the east edge at the end of the merge, and the APB
-# ports sit on the south edge under the APB block. Scan and test ports take
-# the rest of the south edge.
+# Keys and the main reset enter on the west edge beside the key queue,
+# results leave on the east edge at the end of the merge, and the APB ports
+# sit on the south edge under the APB block. Scan and test ports take the rest
+# of the south edge.
 set width  [expr {double([$die xMax]) / $dbu}]
 set height [expr {double([$die yMax]) / $dbu}]
 set apb_width 40.0
@@ -45,7 +45,7 @@ foreach inst [$block getInsts] {
 # The key ports face the key queue, which fills the spine's west end and the
 # space before the north row, and stay clear of the APB block below.
 set west {}
-foreach pattern {key_* clk rst_n} {
+foreach pattern {key_* rst_n} {
     lappend west {*}[ports $pattern]
 }
 set_io_pin_constraint -pin_names $west -region left:[expr {$south_top + 1.0}]-[expr {$south_top + 101.0}]
@@ -66,3 +66,27 @@ foreach pattern {scan_* test_mode} {
     lappend test {*}[ports $pattern]
 }
 set_io_pin_constraint -pin_names $test -region bottom:$apb_width-$width
+
+# ----------------------------------------------------------------------------
+# Main clock
+# ----------------------------------------------------------------------------
+# The clock trunk starts in the middle of the spine. The clk port stands on
+# the south edge below it, in the channel between slices 2 and 4, which saves
+# the 300 ps of repeated wire that a feed from the west edge took.
+set channel_west 0
+set channel_east [$die xMax]
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [$inst getOrient] eq "R0"} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] <= $middle} {
+        set channel_west [expr {max($channel_west, [$box xMax])}]
+    } elseif {[$box xMin] >= $middle} {
+        set channel_east [expr {min($channel_east, [$box xMin])}]
+    }
+}
+set channel_x [expr {double($channel_west + $channel_east) / 2 / $dbu}]
+place_pin -pin_name clk -layer M5 -location [list $channel_x 0.0] -pin_size {0.024 0.4} -force_to_die_boundary
+utl::info FLW 949 [format "clk placed on the south edge at x %.3f um." $channel_x]

@@ -3,8 +3,8 @@
 # ============================================================================
 
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set core  [$block getCoreArea]
+set ::scan_dbu  [$block getDbUnitsPerMicron]
+set ::scan_core [$block getCoreArea]
 
 # The clock port that drives a clock pin, through buffers, inverters and
 # clock gates.
@@ -57,35 +57,124 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Order and stitch
 # ----------------------------------------------------------------------------
-# The flip-flops of one clock are cut into equal vertical strips, one a chain.
-# Each strip is walked in bands of 5.4 um from the spine edge, turning at the
-# end of every band, so each link stays short.
-set band   [expr {round(5.4 * $dbu)}]
-set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+# Before the clock tree, the flip-flops of one clock are cut into equal
+# vertical strips, one a chain. Each strip is walked in bands of 5.4 um from
+# the spine edge, turning at the end of every band, so each link stays short.
+proc strip_walk {strip} {
+    set core $::scan_core
+    set dbu  $::scan_dbu
+    set band [expr {round(5.4 * $dbu)}]
+    set walk {}
+    foreach flop $strip {
+        lassign $flop x y inst
+        set row [expr {($y - [$core yMin]) / $band}]
+        set key [expr {$row % 2 ? -$x : $x}]
+        lappend walk [list $row $key $inst]
+    }
+    set walk [lsort -integer -index 0 [lsort -integer -index 1 $walk]]
+    set order {}
+    foreach step $walk {
+        lappend order [lindex $step 2]
+    }
+    return $order
+}
+
+# Once the tree is built, a shift link between two leaves of the tree sees
+# their skew and the derate of all that they do not share. The chains are then
+# stitched again leaf by leaf, each leaf walked to its nearest flip-flop, and
+# the leaves of one clock gate kept together, so that few links cross.
+proc leaf_walk {members} {
+    set leaves {}
+    foreach flop $members {
+        set net [[[lindex $flop 2] findITerm CLK] getNet]
+        set gate [clock_gate $net]
+        dict lappend leaves [list $gate [$net getName]] $flop
+    }
+
+    set order {}
+    set here {0 0}
+    foreach gate [lsort -unique [lmap key [dict keys $leaves] {lindex $key 0}]] {
+        set pending [lsearch -all -inline -exact -index 0 [dict keys $leaves] $gate]
+        while {[llength $pending]} {
+            set best ""
+            set best_distance ""
+            foreach key $pending {
+                foreach flop [dict get $leaves $key] {
+                    set distance [expr {abs([lindex $flop 0] - [lindex $here 0]) + abs([lindex $flop 1] - [lindex $here 1])}]
+                    if {$best eq "" || $distance < $best_distance} {
+                        set best $key
+                        set best_distance $distance
+                    }
+                }
+            }
+            set rest [dict get $leaves $best]
+            set pending [lsearch -all -inline -not -exact $pending $best]
+            while {[llength $rest]} {
+                set index 0
+                set nearest ""
+                set position 0
+                foreach flop $rest {
+                    set distance [expr {abs([lindex $flop 0] - [lindex $here 0]) + abs([lindex $flop 1] - [lindex $here 1])}]
+                    if {$nearest eq "" || $distance < $nearest} {
+                        set nearest $distance
+                        set position $index
+                    }
+                    incr index
+                }
+                set flop [lindex $rest $position]
+                set rest [lreplace $rest $position $position]
+                lappend order [lindex $flop 2]
+                set here [lrange $flop 0 1]
+            }
+        }
+    }
+    return $order
+}
+
+# The clock gate above a clock net, or the clock port's net.
+proc clock_gate {net} {
+    while {1} {
+        set driver "NULL"
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver [$pin getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return [$net getName]
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+set by_leaf [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+set buffer  [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 
 dict for {port members} $flops {
-    set members [lsort -integer -index 0 $members]
-    set count   [llength [dict get $chains $port]]
-    set length  [expr {([llength $members] + $count - 1) / $count}]
+    set count  [llength [dict get $chains $port]]
+    set length [expr {([llength $members] + $count - 1) / $count}]
+    if {$by_leaf} {
+        set order [leaf_walk $members]
+    } else {
+        set order {}
+        set members [lsort -integer -index 0 $members]
+        while {[llength $members]} {
+            lappend order {*}[strip_walk [lrange $members 0 [expr {$length - 1}]]]
+            set members [lrange $members $length end]
+        }
+    }
 
     foreach chain [dict get $chains $port] {
-        set strip   [lrange $members 0 [expr {$length - 1}]]
-        set members [lrange $members $length end]
-
-        set walk {}
-        foreach flop $strip {
-            lassign $flop x y inst
-            set row [expr {($y - [$core yMin]) / $band}]
-            set key [expr {$row % 2 ? -$x : $x}]
-            lappend walk [list $row $key $inst]
-        }
-        set walk [lsort -integer -index 0 [lsort -integer -index 1 $walk]]
+        set walk  [lrange $order 0 [expr {$length - 1}]]
+        set order [lrange $order $length end]
 
         set scan_in  [$block findBTerm "scan_in\[$chain\]"]
         set scan_out [$block findBTerm "scan_out\[$chain\]"]
         set link [$scan_in getNet]
-        foreach step $walk {
-            set inst [lindex $step 2]
+        foreach inst $walk {
             [$inst findITerm SI] connect $link
             set link [[$inst findITerm QN] getNet]
         }
@@ -104,7 +193,7 @@ dict for {port members} $flops {
             odb::dbInst_destroy $driver
             set driver [odb::dbInst_create $block $buffer "scan_out_buffer_$chain"]
             [$driver findITerm Y] connect $out_net
-            $driver setLocation {*}[[lindex $walk end 2] getLocation]
+            $driver setLocation {*}[[lindex $walk end] getLocation]
             $driver setPlacementStatus PLACED
         } elseif {![string match BUF* $master]} {
             utl::error FLW 922 "scan_out\[$chain\] is driven by '$master', not by a tie"
