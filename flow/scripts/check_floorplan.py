@@ -1,8 +1,9 @@
 # ============================================================================
-# check_floorplan.py  Floorplan and scan checks of the placed slice
+# check_floorplan.py  Floorplan and scan checks of the slice layout
 # ============================================================================
 
 import argparse
+import os
 import re
 import sys
 import tomllib
@@ -14,21 +15,62 @@ parser.add_argument("--odb", required=True)
 parser.add_argument("--config", required=True)
 parser.add_argument("--limits", default="signoff/acl_slice.limits.toml")
 parser.add_argument("--port-side", default="bottom", choices=["bottom", "top", "left", "right"])
+parser.add_argument("--stage", default="auto", choices=["auto", "place", "cts", "route"],
+                    help="utilization is judged on the routed slice only; auto reads the wiring")
 parser.add_argument("--utilization", type=float, default=53.0, help="percent of the free core area")
-parser.add_argument("--tolerance", type=float, default=6.0, help="percentage points")
-parser.add_argument("--aspect", type=float, default=1.5, help="core width over height")
+parser.add_argument("--tolerance", type=float, default=0.5,
+                    help="percentage points; the plan states a whole percent and no tolerance")
+parser.add_argument("--aspect", type=float, default=1.5, help="width over height")
+parser.add_argument("--slvt", type=float, default=25.0, help="percent of standard cells at most")
 args = parser.parse_args()
 
 results = []
 
 
-def check(name, passed, detail):
-    results.append((name, passed, detail))
+def check(name, passed, figure, limit):
+    verdict = passed if isinstance(passed, str) else ("PASS" if passed else "FAIL")
+    results.append((name, figure, limit, verdict))
 
+
+def report():
+    widths = [max(len(row[i]) for row in results) for i in range(3)]
+    for row in results:
+        print("  ".join(f"{row[i]:<{widths[i]}}" for i in range(3)) + "  " + row[3])
+    failed = sum(1 for row in results if row[3] == "FAIL")
+    print(f"{sum(1 for row in results if row[3] == 'PASS')} passed, {failed} failed, "
+          f"{sum(1 for row in results if row[3] == 'REPORT')} reported")
+    return failed
+
+
+def um(value):
+    return value / dbu
+
+
+def overlaps(box, x1, y1, x2, y2):
+    return box.xMin() < x2 and box.xMax() > x1 and box.yMin() < y2 and box.yMax() > y1
+
+
+def uncounted(master):
+    """Fill and decap, which neither utilization nor the cell count holds."""
+    return master.getType() == "CORE_SPACER" or master.getName().startswith(("FILLER", "DECAP"))
+
+
+def unreadable(kind, error, trace):
+    """A file, key or object that cannot be read fails the check."""
+    check("inputs read", False, f"{kind.__name__}: {error}", "readable odb, config and limits")
+    report()
+    sys.exit(1)
+
+
+sys.excepthook = unreadable
 
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
+for path in (args.odb, args.config, args.limits):
+    if not os.path.isfile(path):
+        raise FileNotFoundError(f"{path} not found")
+
 settings = {}
 text = re.sub(r"\\\n", " ", open(args.config).read())
 for line in text.splitlines():
@@ -39,41 +81,58 @@ limits = tomllib.load(open(args.limits, "rb"))
 
 db = odb.dbDatabase.create()
 odb.read_db(db, args.odb)
+if db.getChip() is None or db.getChip().getBlock() is None:
+    raise RuntimeError(f"{args.odb} holds no block")
 block = db.getChip().getBlock()
 tech = db.getTech()
 dbu = block.getDbUnitsPerMicron()
 core = block.getCoreArea()
 die = block.getDieArea()
 
-
-def um(value):
-    return value / dbu
-
-
 macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
+counted = [inst for inst in cells if not uncounted(inst.getMaster())]
+
+routed = any(net.getWire() is not None for net in block.getNets()
+             if net.getSigType() not in ("POWER", "GROUND"))
+stage = args.stage if args.stage != "auto" else ("route" if routed else "unrouted")
 
 # ----------------------------------------------------------------------------
-# Outline and utilization
+# Outline
 # ----------------------------------------------------------------------------
 core_box = [um(core.xMin()), um(core.yMin()), um(core.xMax()), um(core.yMax())]
 die_box = [um(die.xMin()), um(die.yMin()), um(die.xMax()), um(die.yMax())]
 check("core area as set", core_box == [float(v) for v in settings["CORE_AREA"].split()],
-      f"core {core_box}")
+      f"{core_box}", f"CORE_AREA {settings['CORE_AREA']}")
 check("die area as set", die_box == [float(v) for v in settings["DIE_AREA"].split()],
-      f"die {die_box}")
+      f"{die_box}", f"DIE_AREA {settings['DIE_AREA']}")
 
-aspect = core.dx() / core.dy()
-check("core aspect", abs(aspect - args.aspect) <= 0.02 * args.aspect, f"{aspect:.3f}:1")
+for name, box in (("outline aspect", die), ("core aspect", core)):
+    aspect = box.dx() / box.dy()
+    check(name, abs(aspect - args.aspect) <= 0.02 * args.aspect,
+          f"{aspect:.3f}:1 ({um(box.dx()):.2f} x {um(box.dy()):.2f} um)", f"{args.aspect}:1 +- 2%")
 
-uncounted = ("FILLER", "DECAP")
-cell_area = sum(inst.getMaster().getArea() for inst in cells
-                if not inst.getMaster().getName().startswith(uncounted))
+# ----------------------------------------------------------------------------
+# Utilization
+# ----------------------------------------------------------------------------
+# Logic, buffers, clock tree, taps and ties count; fill and decap do not.
+cell_area = sum(inst.getMaster().getArea() for inst in counted)
 macro_area = sum(inst.getMaster().getArea() for inst in macros)
 utilization = 100.0 * cell_area / (core.area() - macro_area)
-check("utilization", abs(utilization - args.utilization) <= args.tolerance,
+judged = abs(utilization - args.utilization) <= args.tolerance if stage == "route" else "REPORT"
+check("utilization", judged,
       f"{utilization:.1f}% = {cell_area / dbu**2:.0f} / ({core.area() / dbu**2:.0f} - "
-      f"{macro_area / dbu**2:.0f}) um2, target {args.utilization:.0f} +- {args.tolerance:.0f}")
+      f"{macro_area / dbu**2:.0f}) um2",
+      f"{args.utilization:.0f} +- {args.tolerance}% of core less macros, "
+      + ("routed" if stage == "route" else f"judged when routed, {stage} here"))
+
+# ----------------------------------------------------------------------------
+# Threshold voltage
+# ----------------------------------------------------------------------------
+slvt = [inst for inst in counted if inst.getMaster().getName().endswith("_SL")]
+share = 100.0 * len(slvt) / len(counted) if counted else 100.0
+check("SLVT share", bool(counted) and share <= args.slvt,
+      f"{share:.1f}% ({len(slvt)} of {len(counted)} cells)", f"{args.slvt:.0f}% at most")
 
 # ----------------------------------------------------------------------------
 # SRAM columns
@@ -85,7 +144,7 @@ found = {}
 for inst in macros:
     name = re.search(r"u_ram_([ab][01])", inst.getName())
     if not name:
-        check(f"macro {inst.getName()}", False, "belongs to no lane")
+        check(f"macro {inst.getName()}", False, "belongs to no lane", "u_ram_a0 to u_ram_b1")
         continue
     key = name.group(1)
     found[key] = inst
@@ -93,22 +152,24 @@ for inst in macros:
     edge = core.xMin() if key[0] == "a" else core.xMax()
     flush = box.xMin() == edge if key[0] == "a" else box.xMax() == edge
     check(f"u_ram_{key} orientation", inst.getOrient() == orientations[key],
-          f"{inst.getOrient()}, expected {orientations[key]}")
+          inst.getOrient(), orientations[key])
     check(f"u_ram_{key} at its column edge", flush and inst.getPlacementStatus() in ("FIRM", "LOCKED"),
-          f"x {um(box.xMin()):.3f} to {um(box.xMax()):.3f}, {inst.getPlacementStatus()}")
+          f"x {um(box.xMin()):.3f} to {um(box.xMax()):.3f}, {inst.getPlacementStatus()}",
+          f"flush with the core's {'west' if key[0] == 'a' else 'east'} edge, fixed")
 
     pin = inst.findITerm("rd_out[0]").getBBox()
     facing = pin.xMax() == box.xMax() if key[0] == "a" else pin.xMin() == box.xMin()
-    check(f"u_ram_{key} pins face the logic", facing, "east" if pin.xMax() == box.xMax() else "west")
+    check(f"u_ram_{key} pins face the logic", facing,
+          "east" if pin.xMax() == box.xMax() else "west", "east" if key[0] == "a" else "west")
 
     low = (pin.yMin() + pin.yMax()) / 2 < (box.yMin() + box.yMax()) / 2
     check(f"u_ram_{key} read data at the column end", low == (key[1] == "0"),
-          "bottom" if low else "top")
+          "bottom" if low else "top", "bottom" if key[1] == "0" else "top")
 
     centre = (pin.yMin() + pin.yMax()) // 2
     check(f"u_ram_{key} pins on M4 tracks", (centre - grid[0]) % pitch == 0,
-          f"rd_out[0] at y {um(centre):.3f}")
-check("four SRAMs", sorted(found) == sorted(orientations), f"{sorted(found)}")
+          f"rd_out[0] at y {um(centre):.3f}", f"M4 pitch {um(pitch)}")
+check("four SRAMs", sorted(found) == sorted(orientations), f"{sorted(found)}", f"{sorted(orientations)}")
 
 # ----------------------------------------------------------------------------
 # Keep-outs
@@ -119,28 +180,25 @@ intruders = []
 for macro in macros:
     zone = macro.getBBox()
     for inst in cells:
-        box = inst.getBBox()
-        if (box.xMin() < zone.xMax() + halo_x and box.xMax() > zone.xMin() - halo_x
-                and box.yMin() < zone.yMax() + halo_y and box.yMax() > zone.yMin() - halo_y):
+        if overlaps(inst.getBBox(), zone.xMin() - halo_x, zone.yMin() - halo_y,
+                    zone.xMax() + halo_x, zone.yMax() + halo_y):
             intruders.append(inst.getName())
 check("macro halos clear", not intruders,
-      f"{len(intruders)} cells within {um(halo_x)} x {um(halo_y)} um" + (f", e.g. {intruders[0]}" if intruders else ""))
+      f"{len(intruders)} cells" + (f", e.g. {intruders[0]}" if intruders else ""),
+      f"none within {um(halo_x)} x {um(halo_y)} um")
 
 blocked = []
-for blockage in block.getBlockages():
+hard = [blockage for blockage in block.getBlockages() if not blockage.isSoft()]
+for blockage in hard:
     zone = blockage.getBBox()
-    if blockage.isSoft():
-        continue
     for inst in cells:
-        box = inst.getBBox()
-        if (box.xMin() < zone.xMax() and box.xMax() > zone.xMin()
-                and box.yMin() < zone.yMax() and box.yMax() > zone.yMin()):
+        if overlaps(inst.getBBox(), zone.xMin(), zone.yMin(), zone.xMax(), zone.yMax()):
             blocked.append(inst.getName())
 check("placement blockages clear", not blocked,
-      f"{len(blocked)} cells in {len(block.getBlockages())} blockages" + (f", e.g. {blocked[0]}" if blocked else ""))
+      f"{len(blocked)} cells in {len(hard)} blockages" + (f", e.g. {blocked[0]}" if blocked else ""), "none")
 
 unplaced = [inst.getName() for inst in cells if not inst.isPlaced()]
-check("every cell placed", not unplaced, f"{len(unplaced)} unplaced")
+check("every cell placed", not unplaced, f"{len(unplaced)} unplaced", "none")
 
 # ----------------------------------------------------------------------------
 # Ports
@@ -151,16 +209,21 @@ edges = {"bottom": lambda b: b.yMin() == die.yMin(), "top": lambda b: b.yMax() =
          "left": lambda b: b.xMin() == die.xMin(), "right": lambda b: b.xMax() == die.xMax()}
 top_layer = tech.findLayer(limits["routing"]["top_layer"]).getRoutingLevel()
 astray = []
+ports = 0
 for bterm in block.getBTerms():
     if bterm.getSigType() in ("POWER", "GROUND"):
         continue
+    ports += 1
+    if not bterm.getBPins():
+        astray.append(bterm.getName())
     for pin in bterm.getBPins():
         box = pin.getBBox()
         layer = pin.getBoxes()[0].getTechLayer().getRoutingLevel()
         if not edges[args.port_side](box) or box.xMin() < west or box.xMax() > east or layer > top_layer:
             astray.append(bterm.getName())
-check(f"ports on the {args.port_side} edge between the columns", not astray,
-      f"{len(astray)} astray" + (f", e.g. {astray[0]}" if astray else ""))
+check(f"ports on the {args.port_side} edge between the columns", ports > 0 and not astray,
+      f"{len(astray)} of {ports} astray" + (f", e.g. {astray[0]}" if astray else ""),
+      f"x {um(west):.2f} to {um(east):.2f}, to {limits['routing']['top_layer']}")
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -204,21 +267,23 @@ for chain in chains:
         chained.add(inst.getName())
         length += 1
         net = inst.findITerm("QN").getNet()
-    check(f"scan chain {chain}", not fault and length > 0, fault or f"{length} flip-flops")
+    check(f"scan chain {chain}", not fault and length > 0, fault or f"{length} flip-flops",
+          f"scan_in[{chain}] to scan_out[{chain}]")
 
-check("every scan flip-flop chained", chained == scan_flops,
-      f"{len(chained)} of {len(scan_flops)}")
+check("every scan flip-flop chained", bool(scan_flops) and chained == scan_flops,
+      f"{len(chained)} of {len(scan_flops)}", "all")
 
 enable = block.findBTerm("scan_en").getNet()
 enabled = {iterm.getInst().getName() for iterm in through_buffers(enable, "SE")}
-check("every scan enable on scan_en", enabled == scan_flops, f"{len(enabled)} of {len(scan_flops)}")
+check("every scan enable on scan_en", bool(scan_flops) and enabled == scan_flops,
+      f"{len(enabled)} of {len(scan_flops)}", "all")
 
 # ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
 flow_top = tech.findLayer(settings["MAX_ROUTING_LAYER"]).getRoutingLevel()
 check("flow's top signal layer", flow_top <= top_layer,
-      f"{settings['MAX_ROUTING_LAYER']}, limit {limits['routing']['top_layer']}")
+      settings["MAX_ROUTING_LAYER"], f"{limits['routing']['top_layer']} at most")
 
 supply_top = tech.findLayer(limits["routing"]["top_supply_layer"]).getRoutingLevel()
 supply_layers = set()
@@ -226,21 +291,16 @@ for net in block.getNets():
     if net.getSigType() in ("POWER", "GROUND"):
         for wire in net.getSWires():
             for box in wire.getWires():
-                layer = box.getTechLayer() if not box.isVia() else None
-                if layer:
-                    supply_layers.add(layer.getRoutingLevel())
+                if not box.isVia():
+                    supply_layers.add(box.getTechLayer().getRoutingLevel())
 pin_layers = {box.getTechLayer().getRoutingLevel() for name in ("VDD", "VSS")
               for pin in block.findBTerm(name).getBPins() for box in pin.getBoxes()}
-check("supply grid and pins", max(supply_layers) <= supply_top and pin_layers == {supply_top},
-      f"grid to level {max(supply_layers)}, pins on levels {sorted(pin_layers)}, "
-      f"limit {limits['routing']['top_supply_layer']}")
+check("supply grid and pins", bool(supply_layers) and max(supply_layers) <= supply_top
+      and pin_layers == {supply_top},
+      f"grid to level {max(supply_layers, default=0)}, pins on levels {sorted(pin_layers)}",
+      f"grid and pins to {limits['routing']['top_supply_layer']}")
 
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
-width = max(len(name) for name, _, _ in results)
-for name, passed, detail in results:
-    print(f"{'pass' if passed else 'FAIL'}  {name:<{width}}  {detail}")
-failed = sum(1 for _, passed, _ in results if not passed)
-print(f"{len(results) - failed} passed, {failed} failed")
-sys.exit(1 if failed else 0)
+sys.exit(1 if report() else 0)
