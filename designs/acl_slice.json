@@ -61,7 +61,8 @@
       "+test=registers",
       "+test=latency",
       "+test=workload +sram_preload",
-      "+test=rmw +sram_preload"
+      "+test=rmw +sram_preload",
+      "+test=winners"
     ]
   },
   "spec": "doc/specification.rst",

@@ -500,6 +500,57 @@ def case_rmw(rng):
     return entries, [(0, key, table.classify(key)) for key in keys]
 
 
+# Positions over every slice, both rule halves and every place of a 4-flag
+# chunk. The list holds the comparator, encoder and write-merge cells that
+# the mutation check found unreached by the other cases.
+WINNER_POSITIONS = ((0, 57), (0, 165), (1, 52), (1, 231), (2, 43), (2, 46), (2, 181), (3, 38), (3, 219),
+                    (4, 96), (4, 173), (4, 180), (5, 110), (5, 157), (6, 123), (6, 142), (7, 49), (7, 242))
+
+
+def bound_keys(rng, rule):
+    """Keys on the bounds and inside them, then two that leave the rule by one."""
+    lower = list(rule.lower)
+    upper = list(rule.upper)
+    lane_a = (0, 2, 4)
+    mixed_a = [lower[field] if field in lane_a else upper[field] for field in range(len(FIELDS))]
+    mixed_b = [upper[field] if field in lane_a else lower[field] for field in range(len(FIELDS))]
+    keys = [tuple(lower), tuple(upper), tuple(mixed_a), tuple(mixed_b)]
+    for _ in range(2):
+        keys.append(tuple(rng.randint(low, high) for low, high in zip(lower, upper)))
+    below = list(rng.choice(keys[4:]))
+    above = list(rng.choice(keys[4:]))
+    field = rng.randrange(len(FIELDS))
+    below[field] = lower[field] - 1
+    above[(field + 2) % len(FIELDS)] = upper[(field + 2) % len(FIELDS)] + 1
+    return keys, [tuple(below), tuple(above)]
+
+
+def case_winners(rng):
+    """One rule at each winner position, alone among its neighbours. Each
+    rule wins its own keys, on its bounds and inside them, in every key
+    slot, and every key comes three times in a row so that at full rate
+    each copy takes another slot."""
+    table = RuleTable()
+    entries = []
+    for slice_number, local in WINNER_POSITIONS:
+        index = slice_number * RULES_PER_SLICE + local
+        rule = box_rule(rng)
+        while min(rule.lower) == 0 or any(high == (1 << width) - 1
+                                          for high, (_, _, width) in zip(rule.upper, FIELDS)):
+            rule = box_rule(rng)
+        entries.append((0, index, rule))
+        table.write(index, rule)
+
+    keys = []
+    for _, index, rule in entries:
+        inside, outside = bound_keys(rng, rule)
+        for key in inside:
+            assert table.classify(key) == (True, index)
+        for key in inside + outside:
+            keys.extend([key] * KEYS_PER_PASS)
+    return entries, [(0, key, table.classify(key)) for key in keys]
+
+
 # ============================================================================
 # Generation
 # ============================================================================
@@ -534,6 +585,10 @@ def generate(out, seed):
     rules, keys = case_rmw(rng_for(50))
     write_rules(os.path.join(out, "rmw_rules.hex"), command, rules)
     write_keys(os.path.join(out, "rmw_keys.hex"), command, keys)
+
+    rules, keys = case_winners(rng_for(60))
+    write_rules(os.path.join(out, "winners_rules.hex"), command, rules)
+    write_keys(os.path.join(out, "winners_keys.hex"), command, keys)
 
 
 # ============================================================================
