@@ -10,7 +10,7 @@ BUILD     := $(CURDIR)/build/flow
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES)
 
 .PHONY: slice-synth slice-floorplan slice-place slice-check slice-check-negative slice-cts slice-route slice-final slice-views \
-        engine-synth engine-floorplan engine-place engine-cts engine-route engine-final flow-ci ci images slice-place-checks-negative
+        engine-synth engine-floorplan engine-place engine-cts engine-route engine-final flow-ci ci signoff engine-bumps images slice-place-checks-negative
 
 # ----------------------------------------------------------------------------
 # Stage inputs
@@ -113,7 +113,8 @@ engine-place: engine-floorplan
 	$(call restage,$(ENGINE_WORK),place,$(ENGINE_PLACE_INPUTS),$(ENGINE_CONFIG),Placement,$(ENGINE))
 	$(ENGINE) place
 
-ENGINE_CTS_INPUTS       = flow/scripts/pre_cts.tcl flow/scripts/engine_pre_cts.tcl flow/scripts/post_cts.tcl \
+ENGINE_CTS_INPUTS       = flow/scripts/pre_cts.tcl flow/scripts/engine_pre_cts.tcl flow/scripts/engine_clock_trunk.tcl \
+                          flow/scripts/engine_clock_balance.tcl flow/scripts/post_cts.tcl \
                           flow/scripts/scan_stitch.tcl
 
 engine-cts: engine-place
@@ -121,7 +122,7 @@ engine-cts: engine-place
 	$(ENGINE) cts
 
 engine-route: engine-cts
-	$(call restage,$(ENGINE_WORK),route,/dev/null,$(ENGINE_CONFIG),Routing,$(ENGINE))
+	$(call restage,$(ENGINE_WORK),route,flow/scripts/engine_fastroute.tcl,$(ENGINE_CONFIG),Routing,$(ENGINE))
 	$(ENGINE) route
 
 engine-final: engine-route
@@ -154,6 +155,18 @@ slice-place-checks-negative: slice-place
 
 ci:
 	bash scripts/ci.sh
+
+# The IR feed points under the bumps follow the engine's grid. The committed
+# file must equal the one drawn from the routed engine.
+engine-bumps:
+	$(OPENROAD) -python -no_init -no_splash -exit scripts/bump_sources.py \
+	    --odb $(ENGINE_RESULTS)/6_final.odb --out $(BUILD)/acl_engine.bumps.toml
+	cmp $(BUILD)/acl_engine.bumps.toml signoff/acl_engine.bumps.toml
+
+# Both levels from a clean checkout to GDS, sign-off at each, and the
+# project's own checks of what sign-off does not judge.
+signoff:
+	bash scripts/signoff.sh
 
 # ----------------------------------------------------------------------------
 # Layout pictures for the run records

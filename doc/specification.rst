@@ -290,7 +290,8 @@ then the broadcast stage and the taps to each slice, and the result return, merg
 The logic of each end is held there by a placement region, because the placer otherwise pulls it to the middle of
 the spine, 300 um from its ports. The south row starts about 40 um east of the core's edge, which
 leaves room for the APB registers and the synchronizers beside the APB ports. Keys
-enter on the west edge, results leave on the east edge and the APB ports are on the south edge. Channels between
+enter on the west edge, results leave on the east edge and the APB ports are on the south edge. The ``clk`` port
+stands on the south edge in the channel between slices 2 and 4, below the root of the clock trunk. Channels between
 slices in a row are at most 12 um wide, and space at the end of a row holds top logic or decap.
 
 The chip's voltage and process monitor takes a keep-out at x 335.0 to 365.0 um and y 120.0 to 150.0 um from the
@@ -327,7 +328,25 @@ on the SRAMs, whose Liberty is typical only. The port budgets are 400 ps on ``ke
 5 ns on ``apb_*`` in ``func``, and 5 ns on every port in ``shift``, counted from the mean clock arrival at the port
 registers. Drivers are BUFx2 and loads 5 fF. The SRAM inputs need 50 ps of hold at every corner, which the clock
 tree provides by tapping the macro clock pins early. Skew across all slice registers is at most 100 ps in flat
-timing. SLVT cells are at most 25% of each level's cells, with RVT flip-flops and clock buffers.
+timing. SLVT cells are at most 25% of each level's cells. Flip-flops are RVT. Clock buffers are LVT, which
+cuts the slice's insertion delay at SS from about 420 ps to 340 ps and with it the on-chip variation that every
+port and shift link must cover in hold.
+
+8.1 Clock trees
+---------------
+
+In the slice, the tree builder places the tree of the registers and clock gates with LVT buffers and the wire
+figures of M5, on which the tree is routed. The four SRAM clock pins are taken off the clock net before the tree
+is built. Each SRAM column then gets a buffer of its own, driven from the tap of the ungated tree whose arrival
+lies nearest to 80 ps ahead of the registers' mean, so the SRAM inputs meet their hold in the tree. After the tree
+the scan chains are stitched again, leaf by leaf of the tree, so that shift links rarely join registers on
+different leaves.
+
+The engine's clock runs on a binary trunk along the spine: from the ``clk`` port to the middle of the spine, then
+to two, four and eight taps at equal spacing. Each slice pair hangs on one of the four second-level taps. The
+top's registers and clock gates hang on the nearest of the eight leaves, each leaf with a tree of its own, and each
+leaf is then delayed by buffers until its registers' mean arrival equals that of its slice pair's clock pins plus
+the slices' mean register latency. That latency is written by the slice's slow timing-view session.
 
 The slice's port budgets follow from the engine: each slice input is driven by a spine register and each output is
 taken by a register of the result return stage, so both sides of a slice port have most of a cycle between them.

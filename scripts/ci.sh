@@ -36,29 +36,37 @@ signoff_step() {
 }
 
 # ----------------------------------------------------------------------------
-# Function: testbench and mutants at both levels
+# Function: testbench, mutants and coverage at both levels
 # ----------------------------------------------------------------------------
 step engine-function signoff_step "$out/engine-function" signoff/acl_engine.toml \
     --only lock,design,bench,mutants -j "$jobs" --out "$out/engine-function"
 step slice-function signoff_step "$out/slice-function" signoff/acl_slice.toml \
     --only lock,design,bench -j "$jobs" --out "$out/slice-function"
+step coverage make coverage
+step reset-fourstate make reset-fourstate reset-fourstate-negative
 
 # ----------------------------------------------------------------------------
-# Flow: slice through placement, floorplan and scan targets
+# Slice: placement, floorplan and scan checks
 # ----------------------------------------------------------------------------
 step slice-place make slice-place NUM_CORES="$jobs"
-step slice-floorplan-check make slice-check
+step slice-floorplan-check make checks-slice ODB=build/flow/acl_slice/results/asap7/acl_slice/base/3_place.odb
 step floorplan-check-rejects make slice-check-negative
 step place-checks-reject make slice-place-checks-negative
-
-# ----------------------------------------------------------------------------
-# Early sign-off: constraints and taps of both levels
-# ----------------------------------------------------------------------------
 step slice-early signoff_step "$out/slice-early" signoff/acl_slice.toml \
     --early build/flow/acl_slice/results/asap7/acl_slice/base/3_place.odb --out "$out/slice-early"
-step engine-synth make engine-synth NUM_CORES="$jobs"
+
+# ----------------------------------------------------------------------------
+# Slice to GDS and timing views, then the engine through placement
+# ----------------------------------------------------------------------------
+step engine-place make engine-place NUM_CORES="$jobs"
+step scan-flush-slice make scan-flush-slice NETLIST=build/flow/acl_slice/results/asap7/acl_slice/base/6_final.v
+step scan-flush-rejects make scan-flush-negative NETLIST=build/flow/acl_slice/results/asap7/acl_slice/base/6_final.v
 step engine-early signoff_step "$out/engine-early" signoff/acl_engine.toml \
     --early build/flow/acl_engine/results/asap7/acl_engine/base/1_2_yosys.v --out "$out/engine-early"
+step engine-floorplan-check make checks-engine ODB=build/flow/acl_engine/results/asap7/acl_engine/base/3_place.odb
+step layout-checks-reject make checks-negative
+step scan-flush-engine make scan-flush-engine NETLIST=build/flow/acl_engine/results/asap7/acl_engine/base/3_place.odb \
+    SLICE_NETLIST=build/flow/acl_slice/results/asap7/acl_slice/base/6_final.v
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

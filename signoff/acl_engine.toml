@@ -2,7 +2,7 @@
 # acl_engine.toml  Sign-off configuration of the engine top
 # ============================================================================
 
-include = "signoff/acl_engine.limits.toml"
+include = ["signoff/acl_engine.limits.toml", "signoff/acl_engine.bumps.toml"]
 design  = "designs/acl_engine.json"
 
 [files]
@@ -18,12 +18,12 @@ gds   = "build/flow/acl_engine/results/asap7/acl_engine/base/6_final.gds"
 name  = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.v"]
 
-# The slice's timing views are added with its typical view, once the routed
-# slice is abstracted at all three corners.
+# The slice's views are written from its routed layout, one corner a session.
 [[macro]]
 name = "acl_slice"
 lef  = "build/flow/acl_slice/results/asap7/acl_slice/base/acl_slice.lef"
 gds  = "build/flow/acl_slice/results/asap7/acl_slice/base/6_final.gds"
+lib  = { slow = "build/flow/acl_slice/results/asap7/acl_slice/base/acl_slice_slow.lib", typical = "build/flow/acl_slice/results/asap7/acl_slice/base/acl_slice_typical.lib", fast = "build/flow/acl_slice/results/asap7/acl_slice/base/acl_slice_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Modes

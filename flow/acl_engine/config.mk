@@ -89,3 +89,8 @@ export SKIP_CTS_REPAIR_TIMING  = 1
 export FLOW_SDC                = $(SDC_FILE)
 export POST_CTS_TCL            = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN       = 10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export FASTROUTE_TCL           = $(FLOW_SCRIPTS)/engine_fastroute.tcl

@@ -25,6 +25,24 @@ set_clock_latency -source 0 [all_clocks]
 # Views
 # ----------------------------------------------------------------------------
 set corner $::env(CORNERS)
+
+# The mean register latency, with which the top balances its own registers
+# against the block's. The view's clock tree paths give only the earliest
+# and latest sinks, the SRAM clock pins among them.
+set total 0.0
+set count 0
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} {
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+}
+set latency [open $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.latency w]
+puts $latency [format "%.2f" [expr {$total / $count}]]
+close $latency
+utl::info FLW 960 [format "Mean register latency at %s: %.2f ps over %d registers." $corner [expr {$total / $count}] $count]
+
 write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 if {[info exists ::env(VIEW_LEF)]} {
     write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef

@@ -2,15 +2,16 @@
 # engine_clock_balance.tcl  Trunk leaves delayed to the slices' insertion
 # ============================================================================
 
-# A slice's registers see its clock pin's arrival plus the insertion that its
-# slow view gives. Each leaf of the trunk is delayed until the mean arrival of
-# its registers equals that of the slice pair on its tap plus this insertion.
+# A slice's registers see its clock pin's arrival plus their mean latency in
+# the slice, which the slice's slow view session writes. Each leaf of the
+# trunk is delayed until the mean arrival of its registers equals that of the
+# slice pair on its tap plus this latency.
 set block [ord::get_db_block]
-set view  [open $::env(SLICE_VIEWS)/acl_slice_slow.lib]
-set text  [read $view]
+set view  [open $::env(SLICE_VIEWS)/acl_slice_slow.latency]
+set insertion [string trim [read $view]]
 close $view
-if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> insertion]} {
-    utl::error FLW 951 "The slice's slow view gives no clock tree path."
+if {![string is double -strict $insertion]} {
+    utl::error FLW 951 "The slice's slow latency file holds no figure."
 }
 set ::delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 
@@ -71,34 +72,55 @@ proc insert_delay {driver_pin name} {
 # ----------------------------------------------------------------------------
 # Balance
 # ----------------------------------------------------------------------------
-set leaf_sinks {}
-foreach leaf $::clock_trunk_leaves {
-    lappend leaf_sinks [clock_sinks $leaf]
-}
-
-for {set tap 0} {$tap < 4} {incr tap} {
+# All leaves are measured in one timing update a round. The first buffer in a
+# leaf gives its step, the second round inserts what the step says is still
+# missing, and later rounds add single buffers while the leaf stays early.
+set leaves {}
+for {set index 0} {$index < 8} {incr index} {
+    set tap [expr {$index / 2}]
     set slices {}
     foreach entry $::clock_trunk_blocks {
         if {[lindex $entry 1] == $tap} {
             lappend slices [lindex $entry 0]/clk
         }
     }
-    foreach index [list [expr {2 * $tap}] [expr {2 * $tap + 1}]] {
-        set leaf    [lindex $::clock_trunk_leaves $index]
-        set sinks   [lindex $leaf_sinks $index]
-        set driver  [[$block findInst clock_trunk_3_$index] findITerm Y]
-        set inserted 0
-        while {1} {
-            estimate_parasitics -placement
-            set target  [expr {[mean_arrival $slices] + $insertion}]
-            set arrival [mean_arrival $sinks]
-            if {$arrival >= $target - 10.0 || $inserted >= 24} {
-                break
-            }
-            set driver [insert_delay $driver clock_delay_${index}_$inserted]
-            incr inserted
+    set driver [[$block findInst clock_trunk_3_$index] findITerm Y]
+    dict set leaves $index [dict create sinks [clock_sinks [lindex $::clock_trunk_leaves $index]] \
+        slices $slices driver $driver inserted 0 last "" step ""]
+}
+
+for {set round 0} {$round < 8} {incr round} {
+    estimate_parasitics -placement
+    set busy 0
+    dict for {index leaf} $leaves {
+        set target  [expr {[mean_arrival [dict get $leaf slices]] + $insertion}]
+        set arrival [mean_arrival [dict get $leaf sinks]]
+        dict set leaves $index arrival $arrival
+        dict set leaves $index target $target
+        set missing [expr {$target - $arrival}]
+        if {$missing <= 10.0} {
+            continue
         }
-        utl::info FLW 952 [format "Leaf %d: %d registers at %.1f ps, slices %.1f + %.1f ps, %d delay buffers." \
-            $index [llength $sinks] $arrival [mean_arrival $slices] $insertion $inserted]
+        set count 1
+        if {[dict get $leaf last] ne "" && [dict get $leaf step] eq ""} {
+            set step [expr {max(5.0, ($arrival - [dict get $leaf last]))}]
+            dict set leaves $index step $step
+            set count [expr {max(1, int(round($missing / $step)))}]
+        }
+        dict set leaves $index last $arrival
+        for {set added 0} {$added < $count} {incr added} {
+            set inserted [dict get $leaves $index inserted]
+            dict set leaves $index driver [insert_delay [dict get $leaves $index driver] clock_delay_${index}_$inserted]
+            dict set leaves $index inserted [incr inserted]
+        }
+        incr busy
     }
+    if {!$busy} {
+        break
+    }
+}
+
+dict for {index leaf} $leaves {
+    utl::info FLW 952 [format "Leaf %d: %d registers at %.1f ps against %.1f ps (slice pins and %.1f ps of insertion), %d delay buffers." \
+        $index [llength [dict get $leaf sinks]] [dict get $leaf arrival] [dict get $leaf target] $insertion [dict get $leaf inserted]]
 }

@@ -81,8 +81,10 @@ proc strip_walk {strip} {
 
 # Once the tree is built, a shift link between two leaves of the tree sees
 # their skew and the derate of all that they do not share. The chains are then
-# stitched again leaf by leaf, each leaf walked to its nearest flip-flop, and
-# the leaves of one clock gate kept together, so that few links cross.
+# stitched again leaf by leaf, each leaf walked to its nearest flip-flop. The
+# next leaf is the nearest one under the same clock gate, or the nearest of
+# all once that gate's leaves are done, so that few links cross and none is
+# long.
 proc leaf_walk {members} {
     set leaves {}
     foreach flop $members {
@@ -93,39 +95,40 @@ proc leaf_walk {members} {
 
     set order {}
     set here {0 0}
-    foreach gate [lsort -unique [lmap key [dict keys $leaves] {lindex $key 0}]] {
-        set pending [lsearch -all -inline -exact -index 0 [dict keys $leaves] $gate]
-        while {[llength $pending]} {
-            set best ""
-            set best_distance ""
-            foreach key $pending {
-                foreach flop [dict get $leaves $key] {
-                    set distance [expr {abs([lindex $flop 0] - [lindex $here 0]) + abs([lindex $flop 1] - [lindex $here 1])}]
-                    if {$best eq "" || $distance < $best_distance} {
-                        set best $key
-                        set best_distance $distance
-                    }
+    set gate ""
+    while {[dict size $leaves]} {
+        set same [lsearch -all -inline -exact -index 0 [dict keys $leaves] $gate]
+        set pending [expr {[llength $same] ? $same : [dict keys $leaves]}]
+        set best ""
+        set best_distance ""
+        foreach key $pending {
+            foreach flop [dict get $leaves $key] {
+                set distance [expr {abs([lindex $flop 0] - [lindex $here 0]) + abs([lindex $flop 1] - [lindex $here 1])}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $key
+                    set best_distance $distance
                 }
             }
-            set rest [dict get $leaves $best]
-            set pending [lsearch -all -inline -not -exact $pending $best]
-            while {[llength $rest]} {
-                set index 0
-                set nearest ""
-                set position 0
-                foreach flop $rest {
-                    set distance [expr {abs([lindex $flop 0] - [lindex $here 0]) + abs([lindex $flop 1] - [lindex $here 1])}]
-                    if {$nearest eq "" || $distance < $nearest} {
-                        set nearest $distance
-                        set position $index
-                    }
-                    incr index
+        }
+        set rest [dict get $leaves $best]
+        dict unset leaves $best
+        set gate [lindex $best 0]
+        while {[llength $rest]} {
+            set index 0
+            set nearest ""
+            set position 0
+            foreach flop $rest {
+                set distance [expr {abs([lindex $flop 0] - [lindex $here 0]) + abs([lindex $flop 1] - [lindex $here 1])}]
+                if {$nearest eq "" || $distance < $nearest} {
+                    set nearest $distance
+                    set position $index
                 }
-                set flop [lindex $rest $position]
-                set rest [lreplace $rest $position $position]
-                lappend order [lindex $flop 2]
-                set here [lrange $flop 0 1]
+                incr index
             }
+            set flop [lindex $rest $position]
+            set rest [lreplace $rest $position $position]
+            lappend order [lindex $flop 2]
+            set here [lrange $flop 0 1]
         }
     }
     return $order

@@ -1,0 +1,73 @@
+#!/usr/bin/env bash
+# ============================================================================
+# signoff.sh  Both levels from a clean checkout to sign-off
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/signoff-run
+mkdir -p "$out"
+jobs=${SIGNOFF_JOBS:-8}
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "$out/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name  $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name  $((SECONDS - start)) s  (log: $out/$name.log)"
+        tail -n 5 "$out/$name.log" | sed 's/^/      /'
+    fi
+}
+
+# A sign-off run passes here only with SIGNOFF PASS; OPEN is listed as open.
+verdict() {
+    signoff run "$@" > "$out/verdict.tmp" 2>&1
+    cat "$out/verdict.tmp"
+    tail -n 1 "$out/verdict.tmp" | grep -q '^SIGNOFF PASS'
+}
+
+# ----------------------------------------------------------------------------
+# Slice partition
+# ----------------------------------------------------------------------------
+# A level that does not build stops the run, since nothing after it can be judged.
+step slice-flow make slice-views NUM_CORES="$jobs" || true
+if [ ! -f build/flow/acl_slice/results/asap7/acl_slice/base/6_final.gds ]; then
+    echo "signoff: the slice did not reach GDS"
+    exit 1
+fi
+step slice-signoff verdict signoff/acl_slice.toml -j "$jobs"
+step slice-checks make checks-slice ODB=build/flow/acl_slice/results/asap7/acl_slice/base/6_final.odb STAGE=route
+step slice-scan-flush make scan-flush-slice NETLIST=build/signoff/acl_slice/layout/final.v
+step slice-ir-map make ir-map-slice
+
+# ----------------------------------------------------------------------------
+# Engine top
+# ----------------------------------------------------------------------------
+step engine-flow make engine-final NUM_CORES="$jobs" || true
+if [ ! -f build/flow/acl_engine/results/asap7/acl_engine/base/6_final.gds ]; then
+    echo "signoff: the engine did not reach GDS"
+    exit 1
+fi
+step engine-bumps make engine-bumps
+step engine-signoff verdict signoff/acl_engine.toml -j "$jobs"
+step engine-checks make checks-engine ODB=build/flow/acl_engine/results/asap7/acl_engine/base/6_final.odb
+step engine-scan-flush make scan-flush-engine NETLIST=build/signoff/acl_engine/layout/final.v \
+    SLICE_NETLIST=build/signoff/acl_slice/layout/final.v
+step engine-ir-map make ir-map-engine
+
+# ----------------------------------------------------------------------------
+# Across the levels
+# ----------------------------------------------------------------------------
+step flat-timing make flat-timing
+step reset-fourstate make reset-fourstate
+
+echo "signoff: $passed passed, $failed failed${failures:+ (${failures[*]})}"
+[ "$failed" -eq 0 ]
