@@ -169,15 +169,15 @@ signoff:
 	bash scripts/signoff.sh
 
 # ----------------------------------------------------------------------------
-# Layout pictures for the run records
+# Layout pictures of the routed levels for the run records
 # ----------------------------------------------------------------------------
 images:
 	@mkdir -p runs/img
-	LAYOUT_ODB=$(SLICE_RESULTS)/3_place.odb LAYOUT_PNG=runs/img/slice_place.png LAYOUT_WIDTH=1200 \
+	LAYOUT_ODB=$(SLICE_RESULTS)/6_final.odb LAYOUT_PNG=runs/img/slice_route.png LAYOUT_WIDTH=1200 \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/scripts/save_layout.tcl
-	LAYOUT_ODB=$(ENGINE_RESULTS)/3_place.odb LAYOUT_PNG=runs/img/engine_place.png LAYOUT_WIDTH=1400 \
+	LAYOUT_ODB=$(ENGINE_RESULTS)/6_final.odb LAYOUT_PNG=runs/img/engine_route.png LAYOUT_WIDTH=1400 \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/scripts/save_layout.tcl
-	LAYOUT_ODB=$(ENGINE_RESULTS)/3_place.odb LAYOUT_PNG=runs/img/engine_place_small.png LAYOUT_WIDTH=600 \
+	LAYOUT_ODB=$(ENGINE_RESULTS)/6_final.odb LAYOUT_PNG=runs/img/engine_route_small.png LAYOUT_WIDTH=600 \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/scripts/save_layout.tcl
 
 # ----------------------------------------------------------------------------

@@ -5,10 +5,13 @@
 include = ["signoff/acl_engine.limits.toml", "signoff/acl_engine.bumps.toml"]
 design  = "designs/acl_engine.json"
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/acl_engine/results/asap7/acl_engine/base/1_2_yosys.v"
-odb   = "build/flow/acl_engine/results/asap7/acl_engine/base/6_final.odb"
-gds   = "build/flow/acl_engine/results/asap7/acl_engine/base/6_final.gds"
+synth = "$flow/acl_engine/results/asap7/acl_engine/base/1_2_yosys.v"
+odb   = "$flow/acl_engine/results/asap7/acl_engine/base/6_final.odb"
+gds   = "$flow/acl_engine/results/asap7/acl_engine/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -21,9 +24,9 @@ model = ["tb/models/fakeram7_64x256.v"]
 # The slice's views are written from its routed layout, one corner a session.
 [[macro]]
 name = "acl_slice"
-lef  = "build/flow/acl_slice/results/asap7/acl_slice/base/acl_slice.lef"
-gds  = "build/flow/acl_slice/results/asap7/acl_slice/base/6_final.gds"
-lib  = { slow = "build/flow/acl_slice/results/asap7/acl_slice/base/acl_slice_slow.lib", typical = "build/flow/acl_slice/results/asap7/acl_slice/base/acl_slice_typical.lib", fast = "build/flow/acl_slice/results/asap7/acl_slice/base/acl_slice_fast.lib" }
+lef  = "$flow/acl_slice/results/asap7/acl_slice/base/acl_slice.lef"
+gds  = "$flow/acl_slice/results/asap7/acl_slice/base/6_final.gds"
+lib  = { slow = "$flow/acl_slice/results/asap7/acl_slice/base/acl_slice_slow.lib", typical = "$flow/acl_slice/results/asap7/acl_slice/base/acl_slice_typical.lib", fast = "$flow/acl_slice/results/asap7/acl_slice/base/acl_slice_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Modes

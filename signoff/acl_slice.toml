@@ -5,10 +5,13 @@
 include = "signoff/acl_slice.limits.toml"
 design  = "designs/acl_slice.json"
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/acl_slice/results/asap7/acl_slice/base/1_2_yosys.v"
-odb   = "build/flow/acl_slice/results/asap7/acl_slice/base/6_final.odb"
-gds   = "build/flow/acl_slice/results/asap7/acl_slice/base/6_final.gds"
+synth = "$flow/acl_slice/results/asap7/acl_slice/base/1_2_yosys.v"
+odb   = "$flow/acl_slice/results/asap7/acl_slice/base/6_final.odb"
+gds   = "$flow/acl_slice/results/asap7/acl_slice/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Macros

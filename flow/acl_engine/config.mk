@@ -94,3 +94,8 @@ export HOLD_SLACK_MARGIN       = 10
 # Routing
 # ----------------------------------------------------------------------------
 export FASTROUTE_TCL           = $(FLOW_SCRIPTS)/engine_fastroute.tcl
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL    = $(FLOW_SCRIPTS)/engine_final_report.tcl

@@ -51,12 +51,12 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Synthesis at three keys a pass gives 3,840 um2 of cells, 4,300 um2 once
-# placed with scan flip-flops and taps. With 10% more from the clock tree and
-# hold repair, 4,720 um2 at 53% of the free area and 1.5:1 needs a core of
-# 150.66 x 100.44 um, on the site and row grid.
-export DIE_AREA                = 0 0 151.2 100.98
-export CORE_AREA               = 0.27 0.27 150.93 100.71
+# The first routed slice held 4,634 um2 of cells, taps, tree and repair
+# buffers, 52.0% of a core of 150.66 x 100.44 um less the SRAMs. A core 33
+# sites narrower, 2,757 sites or 148.878 um, puts the same cells at 53.1% and
+# keeps the outline at 1.48:1.
+export DIE_AREA                = 0 0 149.418 100.98
+export CORE_AREA               = 0.27 0.27 149.148 100.71
 export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M6
 

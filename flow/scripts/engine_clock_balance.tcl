@@ -72,9 +72,11 @@ proc insert_delay {driver_pin name} {
 # ----------------------------------------------------------------------------
 # Balance
 # ----------------------------------------------------------------------------
-# All leaves are measured in one timing update a round. The first buffer in a
-# leaf gives its step, the second round inserts what the step says is still
-# missing, and later rounds add single buffers while the leaf stays early.
+# All leaves are measured in one timing update a round. A leaf whose own tree
+# is later than its target delays its slice pair instead, by as much as the
+# later of the pair's two leaves needs. Then the first buffer in a leaf gives
+# its step, the next round inserts what the step says is still missing, and
+# later rounds add single buffers while the leaf stays early.
 set leaves {}
 for {set index 0} {$index < 8} {incr index} {
     set tap [expr {$index / 2}]
@@ -87,6 +89,26 @@ for {set index 0} {$index < 8} {incr index} {
     set driver [[$block findInst clock_trunk_3_$index] findITerm Y]
     dict set leaves $index [dict create sinks [clock_sinks [lindex $::clock_trunk_leaves $index]] \
         slices $slices driver $driver inserted 0 last "" step ""]
+}
+
+estimate_parasitics -placement
+set pair_delays {0 0 0 0}
+for {set tap 0} {$tap < 4} {incr tap} {
+    set excess 0.0
+    foreach index [list [expr {2 * $tap}] [expr {2 * $tap + 1}]] {
+        set leaf [dict get $leaves $index]
+        set target  [expr {[mean_arrival [dict get $leaf slices]] + $insertion}]
+        set arrival [mean_arrival [dict get $leaf sinks]]
+        set excess  [expr {max($excess, $arrival - $target)}]
+    }
+    if {$excess > 10.0} {
+        set driver [[$block findInst clock_trunk_pair_$tap] findITerm Y]
+        set count  [expr {int(ceil($excess / 20.0))}]
+        for {set added 0} {$added < $count} {incr added} {
+            set driver [insert_delay $driver clock_delay_pair_${tap}_$added]
+        }
+        lset pair_delays $tap $count
+    }
 }
 
 for {set round 0} {$round < 8} {incr round} {
@@ -121,6 +143,7 @@ for {set round 0} {$round < 8} {incr round} {
 }
 
 dict for {index leaf} $leaves {
-    utl::info FLW 952 [format "Leaf %d: %d registers at %.1f ps against %.1f ps (slice pins and %.1f ps of insertion), %d delay buffers." \
-        $index [llength [dict get $leaf sinks]] [dict get $leaf arrival] [dict get $leaf target] $insertion [dict get $leaf inserted]]
+    utl::info FLW 952 [format "Leaf %d: %d registers at %.1f ps against %.1f ps (slice pins and %.1f ps of latency), %d delay buffers, %d ahead of the pair." \
+        $index [llength [dict get $leaf sinks]] [dict get $leaf arrival] [dict get $leaf target] $insertion \
+        [dict get $leaf inserted] [lindex $pair_delays [expr {$index / 2}]]]
 }

@@ -100,15 +100,27 @@ for {set level 1} {$level <= 3} {incr level} {
 # ----------------------------------------------------------------------------
 # Slices on the second level
 # ----------------------------------------------------------------------------
+# Each slice pair has a buffer of its own on its tap, so that the balance can
+# delay either the pair or the leaves beside it.
 set pair_pitch [expr {double($width) / 4}]
 set ::clock_trunk_blocks {}
+set ::clock_trunk_pairs {}
+for {set tap 0} {$tap < 4} {incr tap} {
+    set tap_net [lindex $::clock_trunk_level(2) $tap]
+    foreach pin [$tap_net getITerms] {
+        if {[$pin isOutputSignal]} {
+            lassign [[$pin getInst] getLocation] x y
+        }
+    }
+    lappend ::clock_trunk_pairs [trunk_buffer clock_trunk_pair_$tap $x $y $tap_net]
+}
 foreach entry $::block_clock_pins {
     set inst [$block findInst [lindex $entry 0]]
     set pin  [$inst findITerm clk]
     set box  [$pin getBBox]
     set x    [expr {([$box xMin] + [$box xMax]) / 2 - [$die xMin]}]
     set tap  [expr {min(3, int($x / $pair_pitch))}]
-    $pin connect [lindex $::clock_trunk_level(2) $tap]
+    $pin connect [lindex $::clock_trunk_pairs $tap]
     lappend ::clock_trunk_blocks [list [$inst getName] $tap]
 }
 
@@ -144,7 +156,7 @@ foreach pin $sinks {
     $pin connect [lindex $::clock_trunk_leaves $leaf]
     incr moved
 }
-utl::info FLW 950 "Clock trunk: $hops feed repeaters, 14 taps, $moved sinks on 8 leaves, [llength $::clock_trunk_blocks] slices on 4 pair taps."
+utl::info FLW 950 "Clock trunk: $hops feed repeaters, 14 taps, $moved sinks on 8 leaves, [llength $::clock_trunk_blocks] slices on 4 pair buffers."
 
 # ----------------------------------------------------------------------------
 # Nets for the tree builder
