@@ -122,7 +122,7 @@ engine-cts: engine-place
 	$(ENGINE) cts
 
 engine-route: engine-cts
-	$(call restage,$(ENGINE_WORK),route,flow/scripts/engine_fastroute.tcl,$(ENGINE_CONFIG),Routing,$(ENGINE))
+	$(call restage,$(ENGINE_WORK),route,flow/scripts/engine_fastroute.tcl flow/scripts/engine_port_buffers.tcl,$(ENGINE_CONFIG),Routing,$(ENGINE))
 	$(ENGINE) route
 
 engine-final: engine-route

@@ -13,3 +13,8 @@ unset_case_analysis [get_ports test_mode]
 # scan_en and test_mode change only between shift and capture, at the 10 ns shift period, so their paths get that
 # bound, whichever clock captures them, while their hold stays at the launch edge.
 set_max_delay 10000 -from [get_ports {scan_en test_mode}]
+
+# The clock pins need a sharper edge than the cells' own limit: sign-off holds
+# them to 60 ps at the typical corner, and the APB gates' leaves came out at
+# 68 ps, so the trees are built and repaired to 50 ps.
+set_max_transition 50 -clock_path [get_clocks {clk pclk}]

@@ -36,6 +36,7 @@
       "rtl/engine/acl_result_merge.v",
       "rtl/engine/acl_result_queue.v",
       "rtl/engine/acl_spine.v",
+      "rtl/engine/acl_tag_relay.v",
       "rtl/engine/acl_write_cdc.v",
       "rtl/lib/acl_reset_sync.v",
       "rtl/lib/acl_sync2.v",

@@ -29,6 +29,14 @@ gds  = "$flow/acl_slice/results/asap7/acl_slice/base/6_final.gds"
 lib  = { slow = "$flow/acl_slice/results/asap7/acl_slice/base/acl_slice_slow.lib", typical = "$flow/acl_slice/results/asap7/acl_slice/base/acl_slice_typical.lib", fast = "$flow/acl_slice/results/asap7/acl_slice/base/acl_slice_fast.lib" }
 
 # ----------------------------------------------------------------------------
+# Allowed structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the APB address is a byte address over word registers, so its two low bits are ignored"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]
@@ -47,6 +55,17 @@ scheme = "reset"
 from   = ["rst_n", "presetn"]
 modes  = ["func"]
 reason = "each reset is asserted asynchronously into a synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_write_cdc.acknowledge", "u_write_cdc.busy", "u_write_cdc.engine_ready", "u_write_cdc.request"]
+reason = "the rule-write request and acknowledge of the four-phase handshake, and the BUSY and engine-ready levels, each cross into two flip-flops of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.g_stage[*].value"]
+to     = ["u_write_cdc.write_bounds", "u_write_cdc.write_index"]
+reason = "the APB staging registers hold still from the commit until the acknowledge returns, and the main domain copies them only on the synchronized request"
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -80,6 +80,12 @@ export POST_GLOBAL_PLACE_TCL   = $(FLOW_SCRIPTS)/place_checks.tcl
 export PRE_DETAIL_PLACE_TCL    = $(FLOW_SCRIPTS)/region_members.tcl
 export POST_DETAIL_PLACE_TCL   = $(FLOW_SCRIPTS)/place_report.tcl
 
+# The first routed engine broke the 320 ps slew limit on 174 pins of the
+# merge's long nets, whose wires came out longer than their estimates, so
+# repair aims below the limits.
+export SLEW_MARGIN             = 30
+export CAP_MARGIN              = 20
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -94,6 +100,7 @@ export HOLD_SLACK_MARGIN       = 10
 # Routing
 # ----------------------------------------------------------------------------
 export FASTROUTE_TCL           = $(FLOW_SCRIPTS)/engine_fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_SCRIPTS)/engine_port_buffers.tcl
 
 # ----------------------------------------------------------------------------
 # Finish
