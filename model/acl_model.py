@@ -502,9 +502,12 @@ def case_rmw(rng):
 
 # Positions over every slice, both rule halves and every place of a 4-flag
 # chunk. The list holds the comparator, encoder and write-merge cells that
-# the mutation check found unreached by the other cases.
+# the mutation check found unreached by the other cases. Rules are written
+# in list order, so local rules 113 and 117 of slice 3 must survive the later
+# write of local rule 107 in the same half, which rewrites all their rows.
 WINNER_POSITIONS = ((0, 57), (0, 165), (1, 52), (1, 231), (2, 43), (2, 46), (2, 181), (3, 38), (3, 219),
-                    (4, 96), (4, 173), (4, 180), (5, 110), (5, 157), (6, 123), (6, 142), (7, 49), (7, 242))
+                    (4, 96), (4, 173), (4, 180), (5, 110), (5, 157), (6, 123), (6, 142), (7, 49), (7, 242),
+                    (3, 113), (3, 117), (3, 107), (5, 18), (6, 149), (1, 216))
 
 
 def bound_keys(rng, rule):
