@@ -5,7 +5,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 OPENROAD  ?= openroad
-BUILD     := $(CURDIR)/build/flow
+BUILD     ?= $(CURDIR)/build/flow
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES)
 
@@ -41,6 +41,9 @@ SLICE_CONFIG  = flow/acl_slice/config.mk
 SLICE_WORK    = $(BUILD)/acl_slice
 SLICE_RESULTS = $(SLICE_WORK)/results/asap7/acl_slice/base
 SLICE         = $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK)
+
+# The engine reads the slice's views from the same build folder.
+export SLICE_VIEWS = $(SLICE_RESULTS)
 
 SLICE_SYNTH_INPUTS     = $(sort $(wildcard rtl/slice/*.v)) rtl/lib/acl_clock_gate.v rtl/lib/acl_config.vh \
                          constraints/acl_slice.sdc constraints/acl_slice_func.sdc

@@ -17,7 +17,7 @@ export VERILOG_INCLUDE_DIRS = $(PROJECT_DIR)/rtl/lib
 export SDC_FILE          = $(CONSTRAINTS_DIR)/acl_engine.sdc
 
 # The slice enters as a hardened block, by the views of its own run.
-export SLICE_VIEWS       = $(PROJECT_DIR)/build/flow/acl_slice/results/asap7/acl_slice/base
+export SLICE_VIEWS      ?= $(PROJECT_DIR)/build/flow/acl_slice/results/asap7/acl_slice/base
 export ADDITIONAL_LEFS   = $(SLICE_VIEWS)/acl_slice.lef
 export ADDITIONAL_LIBS   = $(SLICE_VIEWS)/acl_slice_slow.lib
 export ADDITIONAL_GDS    = $(SLICE_VIEWS)/6_final.gds

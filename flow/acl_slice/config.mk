@@ -51,12 +51,12 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The first routed slice held 4,634 um2 of cells, taps, tree and repair
-# buffers, 52.0% of a core of 150.66 x 100.44 um less the SRAMs. A core 33
-# sites narrower, 2,757 sites or 148.878 um, puts the same cells at 53.1% and
-# keeps the outline at 1.48:1.
-export DIE_AREA                = 0 0 149.418 100.98
-export CORE_AREA               = 0.27 0.27 149.148 100.71
+# The routed slice held 4,634 um2 of cells, taps, tree and repair buffers in
+# its first run and 4,694 um2 in its second, which had twice the hold
+# buffers. A core of 2,772 sites, 149.688 x 100.44 um, puts them at 52.6% and
+# 53.3% of the core less the SRAMs, and the outline at 1.49:1.
+export DIE_AREA                = 0 0 150.228 100.98
+export CORE_AREA               = 0.27 0.27 149.958 100.71
 export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M6
 
