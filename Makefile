@@ -102,6 +102,7 @@ ENGINE_SYNTH_INPUTS     = $(sort $(wildcard rtl/engine/*.v rtl/lib/*.v rtl/lib/*
                           constraints/acl_engine.sdc constraints/acl_engine_func.sdc
 ENGINE_FLOORPLAN_INPUTS = flow/scripts/scan_swap.tcl flow/scripts/engine_floorplan.tcl flow/scripts/engine_pdn.tcl
 ENGINE_PLACE_INPUTS     = flow/scripts/engine_pins.tcl flow/scripts/scan_stitch.tcl flow/scripts/region_members.tcl \
+                          flow/scripts/engine_pre_detail.tcl \
                           flow/scripts/place_checks.tcl flow/scripts/place_report.tcl
 
 engine-synth: slice-views

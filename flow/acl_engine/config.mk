@@ -77,7 +77,7 @@ export PRE_IO_PLACEMENT_TCL    = $(FLOW_SCRIPTS)/engine_pins.tcl
 export SCAN_CHAINS             = 16 clk 17 clk 18 pclk
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL   = $(FLOW_SCRIPTS)/place_checks.tcl
-export PRE_DETAIL_PLACE_TCL    = $(FLOW_SCRIPTS)/region_members.tcl
+export PRE_DETAIL_PLACE_TCL    = $(FLOW_SCRIPTS)/engine_pre_detail.tcl
 export POST_DETAIL_PLACE_TCL   = $(FLOW_SCRIPTS)/place_report.tcl
 
 # The first routed engine broke the 320 ps slew limit on 174 pins of the

@@ -181,8 +181,3 @@ hold_to_region key_end {^u_(key_queue|pass_ctrl)/} [list \
 hold_to_region result_end {^u_result_(queue|merge)/} \
     [list [list [expr {$south_right + $halo}] $core_bottom $core_right $bottom]]
 
-# The tag relay stands in the middle of the spine, halfway between the key
-# queue and the result merge, each 330 um away.
-set relay_west [expr {$core_left + round((([$core xMin] + [$core xMax]) / 2.0 / $dbu - 10.0 - $core_left) / $site_width) * $site_width}]
-set relay_east [expr {$relay_west + round(20.0 / $site_width) * $site_width}]
-hold_to_region tag_relay {^u_tag_relay/} [list [list $relay_west $key_low $relay_east $key_middle]]
