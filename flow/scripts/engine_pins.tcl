@@ -71,20 +71,25 @@ set_io_pin_constraint -pin_names $test -region bottom:$apb_width-$width
 # Main clock
 # ----------------------------------------------------------------------------
 # The clock trunk starts in the middle of the spine. The clk port stands on
-# the south edge below it, in the channel between slices 2 and 4, which saves
-# the 300 ps of repeated wire that a feed from the west edge took.
-set channel_west 0
-set channel_east [$die xMax]
+# the south edge below it, in the channel between the south row's slices
+# nearest to the middle, which saves the 300 ps of repeated wire that a feed
+# from the west edge took.
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set south {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] || [$inst getOrient] eq "R0"} {
-        continue
+    if {[[$inst getMaster] isBlock] && [$inst getOrient] ne "R0"} {
+        set box [$inst getBBox]
+        lappend south [list [$box xMin] [$box xMax]]
     }
-    set box [$inst getBBox]
-    if {[$box xMax] <= $middle} {
-        set channel_west [expr {max($channel_west, [$box xMax])}]
-    } elseif {[$box xMin] >= $middle} {
-        set channel_east [expr {min($channel_east, [$box xMin])}]
+}
+set south [lsort -integer -index 0 $south]
+set channel_west ""
+for {set index 1} {$index < [llength $south]} {incr index} {
+    set west [lindex $south [expr {$index - 1}] 1]
+    set east [lindex $south $index 0]
+    if {$channel_west eq "" || abs(($west + $east) / 2 - $middle) < abs(($channel_west + $channel_east) / 2 - $middle)} {
+        set channel_west $west
+        set channel_east $east
     }
 }
 set channel_x [expr {double($channel_west + $channel_east) / 2 / $dbu}]
