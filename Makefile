@@ -85,10 +85,14 @@ slice-final: slice-route
 # without the clock port's driver, which would count into every arc.
 SLICE_VIEW = $(SLICE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/block_views.tcl VIEW_SOURCE=6_final
 
+# The views are written again only when the routed slice or the script
+# changes, so that the engine's stages, which depend on them by date, stand.
 slice-views: slice-final
-	$(SLICE_VIEW) CORNERS=slow
-	$(SLICE_VIEW) CORNERS=fast
-	$(SLICE_VIEW) CORNERS=typical VIEW_LEF=1
+	@sum=$$(cat $(SLICE_RESULTS)/6_final.odb flow/scripts/block_views.tcl | md5sum | cut -c1-32); \
+	if [ "$$sum" != "$$(cat $(SLICE_WORK)/views.md5 2>/dev/null)" ] || [ ! -f $(SLICE_RESULTS)/acl_slice_typical.lib ]; then \
+	    $(SLICE_VIEW) CORNERS=slow && $(SLICE_VIEW) CORNERS=fast && $(SLICE_VIEW) CORNERS=typical VIEW_LEF=1 \
+	        && echo "$$sum" > $(SLICE_WORK)/views.md5; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Engine top
