@@ -177,7 +177,10 @@ hold_to_region key_end {^u_(key_queue|pass_ctrl)/} [list \
 # The result queue and the slice-order merge sit east of the south row's
 # last slice, beside the result ports, which stand outside the region. The
 # merge feeds the queue's entries directly, so it stands there too, and only
-# registered slice results and result credits cross the spine.
+# registered slice results and result credits cross the spine. The region's
+# west edge lies on the site grid, or the legalizer puts the cells of its
+# first column a fraction of a site outside it.
+set result_west [expr {$core_left + ceil(($south_right + $halo - $core_left) / $site_width - 1e-6) * $site_width}]
 hold_to_region result_end {^u_result_(queue|merge)/} \
-    [list [list [expr {$south_right + $halo}] $core_bottom $core_right $bottom]]
+    [list [list $result_west $core_bottom $core_right $bottom]]
 
