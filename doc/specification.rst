@@ -269,7 +269,9 @@ fill or decap, and its target is 53% on the routed slice. The four macros take 4
 first estimate of 3,800 um2 of standard cells, the core is 3,800 / 0.53 + 6,224 = 13,394 um2, which at 1.5:1 is
 141.75 x 94.5 um. At ``KEYS_PER_PASS`` = 3 the estimate of 4,750 um2 gives 4,750 / 0.53 + 6,224 = 15,186 um2, or
 about 151 x 101 um. The core is therefore set by explicit die and core areas, since the flow's CORE_UTILIZATION counts
-the macros. The outline is fixed at RTL freeze from the measured area.
+the macros. At RTL freeze the outline is set from the routed slices' measured cell area, 4,634 to 4,694 um2, to a die
+of 150.228 x 100.98 um and a core of 149.688 x 100.44 um (1.49:1), where the routed slice stands at 52.7% (run
+route_slice_03).
 
 The lane A macros stand in a column at the west edge with their pins facing east, and the lane B macros at the east
 edge with their pins facing west. All macro pins lie on one 46.8 um edge on M4. The read-data pins take the 12.3 um

@@ -70,4 +70,4 @@ to the last. ``signoff run --only gatesim`` then passed 22 of 22 on this layout.
 ``mutants`` caught 22 of 30 at the slice's own draw; the engine's winners test was not yet among the slice's runs.
 ``record`` needs a committed ``runs/signoff.csv``.
 
-.. image:: img/slice_route.png
+.. image:: img/slice_route_01.png
