@@ -1,5 +1,5 @@
 # ============================================================================
-# engine_port_buffers.tcl  Buffers at inputs that reach logic directly
+# engine_port_buffers.tcl  Input buffers and legalizing reach before routing
 # ============================================================================
 
 # The top scan inputs have no load in the RTL, so the flow's port buffering
@@ -46,3 +46,17 @@ foreach bterm [$block getBTerms] {
 global_connect
 detailed_placement
 utl::info FLW 955 "$added input ports buffered ahead of their logic."
+
+# ----------------------------------------------------------------------------
+# Legalizing reach
+# ----------------------------------------------------------------------------
+# Repair after global routing puts long-wire buffers along a net's route, and
+# a net that crosses a slice gets them over the slice, up to 50 um from the
+# nearest row. The legalizer's default reach of 27 um left two such buffers
+# unplaced (DPL-0036), so this stage's legalizing may move a cell 60 um.
+if {[info commands ::flow_detailed_placement] eq ""} {
+    rename ::detailed_placement ::flow_detailed_placement
+    proc ::detailed_placement {args} {
+        ::flow_detailed_placement -max_displacement {60 60} {*}$args
+    }
+}
