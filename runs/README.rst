@@ -7,8 +7,12 @@ Sunrose-ACL Runs
 ====================
 
 Each run that decided something has a record in this folder. The table lists them in order. Slack is at the SS
-corner with 5% derates, 10% on the SRAMs and 30 ps of setup uncertainty. Hold, overflow after global routing and
-DRC counts stay empty until the levels are routed. Areas are standard-cell areas without the SRAMs.
+corner with 5% derates, 10% on the SRAMs and 30 ps of setup uncertainty: after placement from the flow's report,
+after routing from sign-off (worst setup of every mode and corner, hold at the worst corner). Overflow is that of
+global routing, DRC the count of sign-off's deck. Areas are standard-cell areas without the SRAMs.
+
+``signoff.csv`` holds the main figures of the last recorded sign-off run of each level. It is written by
+``signoff run --record``, and sign-off's ``record`` check compares later runs with it.
 
 .. list-table::
    :header-rows: 1
@@ -49,3 +53,48 @@ DRC counts stay empty until the levels are routed. Areas are standard-cell areas
      - GP 52% of tiles
      -
      - 3,211
+   * - route_slice_01
+     - slice
+     - GDS, whole sign-off
+     - +44.6
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 4,596
+   * - route_engine_01
+     - engine
+     - GDS, whole sign-off
+     - -110.1
+     - -452
+     - +11.1
+     - 0
+     - 0
+     - 3,235
+   * - route_slice_02
+     - slice
+     - GDS, whole sign-off
+     - +43.7
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 4,656
+   * - route_engine_02
+     - engine
+     - stopped in global placement
+     -
+     -
+     -
+     -
+     -
+     -
+   * - route_slice_03
+     - slice
+     - GDS, whole sign-off
+     - +79.0
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 4,605
