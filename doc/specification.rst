@@ -345,10 +345,15 @@ the scan chains are stitched again, leaf by leaf of the tree, so that shift link
 different leaves.
 
 The engine's clock runs on a binary trunk along the spine: from the ``clk`` port to the middle of the spine, then
-to two, four and eight taps at equal spacing. Each slice pair hangs on one of the four second-level taps. The
-top's registers and clock gates hang on the nearest of the eight leaves, each leaf with a tree of its own, and each
-leaf is then delayed by buffers until its registers' mean arrival equals that of its slice pair's clock pins plus
-the slices' mean register latency. That latency is written by the slice's slow timing-view session.
+to two, four and eight taps at equal spacing. Each slice pair hangs on one of the four second-level taps through a
+buffer of its own. The top's registers and clock gates hang on the nearest of the eight leaves, each leaf with a
+tree of its own. Each leaf is then delayed by buffers until its registers' mean arrival equals that of its slice
+pair's clock pins plus the slices' mean register latency, and a pair whose leaves come later than that is delayed
+instead. The latency is written by the slice's slow timing-view session.
+
+The pass tags travel from the key queue at the west end to the result merge at the east end. A relay register in
+the middle of the spine, placed there before legalizing, splits that 650 um path; the tags are needed only when
+the pass returns, 56 cycles later.
 
 The slice's port budgets follow from the engine: each slice input is driven by a spine register and each output is
 taken by a register of the result return stage, so both sides of a slice port have most of a cycle between them.

@@ -98,3 +98,12 @@ global routing, DRC the count of sign-off's deck. Areas are standard-cell areas 
      - 0
      - 0
      - 4,605
+   * - route_engine_03
+     - engine
+     - GDS, whole sign-off
+     - -91.5
+     - -1,756
+     - +3.4
+     - 0
+     - 0
+     - 3,311
