@@ -51,7 +51,7 @@ contain), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, OpenROAD, OpenSTA, Veril
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (about 95 minutes on 8 threads): bench, mutants and coverage, the four-state reset simulation, the slice through placement with its floorplan and placement checks and their planted faults, early sign-off of both levels, the slice to GDS and the engine through placement, the engine's floorplan checks, the scan flush of both levels and its planted faults |
+| `make ci` | the test command (76 minutes on a clean clone with 6 threads beside other runs): bench, mutants and coverage, the four-state reset simulation, the slice through placement with its floorplan and placement checks and their planted faults, early sign-off of both levels, the slice to GDS and the engine through placement, the engine's floorplan checks, the scan flush of both levels and its planted faults |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the project's own checks: floorplan checks, scan flush, IR maps, flat timing, four-state reset simulation |
 | `make slice-final`, `make slice-views` | the slice to GDS, then its timing views (one corner a session) and abstract |
 | `make engine-final` | the engine to GDS on the slice's views |
