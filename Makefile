@@ -159,8 +159,21 @@ engine-route: engine-cts
 
 ENGINE_LOGS = $(ENGINE_WORK)/logs/asap7/acl_engine/base
 
+# Timing ECO on the routed engine (flow/scripts/engine_route_eco.tcl). It
+# writes 6_1_fill.odb, which the finish stage reads, and is redone when the
+# routed database, its scripts or the Route ECO section of the configuration
+# change, or when clearing the finish stage has removed its result.
+ENGINE_ECO_INPUTS = flow/scripts/engine_route_eco.tcl flow/scripts/extract_spef.tcl
+
 engine-final: engine-route
 	$(call restage,$(ENGINE_WORK),finish,flow/scripts/engine_final_report.tcl flow/scripts/engine_leaf_report.tcl flow/scripts/clock_leaf_arrivals.tcl,$(ENGINE_CONFIG),Finish,$(ENGINE))
+	@sum=$$( { cat $(ENGINE_RESULTS)/5_route.odb $(ENGINE_ECO_INPUTS); $(call section,$(ENGINE_CONFIG),Route ECO); } | md5sum | cut -c1-32 ); \
+	if [ "$$sum" != "$$(cat $(ENGINE_WORK)/eco.md5 2>/dev/null)" ] || [ ! -f $(ENGINE_RESULTS)/6_1_fill.odb ]; then \
+	    echo "route ECO: inputs changed, ECO run"; \
+	    rm -f $(ENGINE_WORK)/eco.md5 $(ENGINE_RESULTS)/6_1_fill.odb $(ENGINE_RESULTS)/6_1_fill.sdc; \
+	    $(ENGINE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/engine_route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco \
+	        && test -f $(ENGINE_RESULTS)/6_1_fill.odb && echo "$$sum" > $(ENGINE_WORK)/eco.md5; \
+	fi
 	$(ENGINE) $(ENGINE_LOGS)/6_report.log $(ENGINE_RESULTS)/6_final.v $(ENGINE_RESULTS)/6_final.sdc
 	$(call final_gds,$(ENGINE_RESULTS),$(ENGINE),$(SLICE_RESULTS)/6_final.gds)
 

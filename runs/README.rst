@@ -172,10 +172,10 @@ global routing, DRC the count of sign-off's deck. Areas are standard-cell areas 
      -
    * - route_engine_07
      - engine
-     - detailed routing, 0 violations; sign-off not yet run
-     - +20.9 (GRT)
-     - 0 (GRT)
-     -
+     - GDS, whole sign-off
+     - -29.9
+     - -118.9
+     - +11.0
      - 0
-     - 0 (DRT pass 10)
-     -
+     - 4 (M6.W.3)
+     - 3,330

@@ -128,6 +128,21 @@ export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_SCRIPTS)/engine_pre_global_route.tcl
 export ROUTE_SETUP_MARGIN_PS   = 20
 
 # ----------------------------------------------------------------------------
+# Route ECO
+# ----------------------------------------------------------------------------
+# The routed design is timed on its extracted parasitics and repaired
+# (engine_route_eco.tcl). The broadcast to pair 3 lost 50 ps from global to
+# detailed routing in route_engine_07 (+20.86 to -29.92 ps at SS), so setup is
+# repaired to 20 ps above zero; hold keeps the tree stage's 15 ps. Slew is
+# repaired to 10% under the limit: the routed engine had four pins at 321 to
+# 335 ps against 320 ps at SS, and the 30% of the earlier stages would send
+# hundreds of nets that meet the limit back to routing.
+export ROUTE_ECO_SETUP_MARGIN_PS = 20
+export ROUTE_ECO_HOLD_MARGIN_PS  = 15
+export ROUTE_ECO_SLEW_MARGIN     = 10
+export ROUTE_ECO_CAP_MARGIN      = 10
+
+# ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------
 export PRE_FINAL_REPORT_TCL    = $(FLOW_SCRIPTS)/engine_final_report.tcl

@@ -1,0 +1,166 @@
+# ============================================================================
+# engine_route_eco.tcl  Timing ECO on the routed engine
+# ============================================================================
+
+# Runs after the route stage, on 5_route.odb, and writes 6_1_fill.odb, which
+# the finish stage reads. Repair after global routing works on estimated
+# wire, and the routed design times differently: in route_engine_07 the
+# broadcast to pair 3 met setup by 20.86 ps at global routing and missed it
+# by 29.92 ps on the routed wire (the flow's extraction and sign-off's agree
+# to the hundredth of a ps there). This stage times the routed design on its
+# own extracted parasitics and repairs what fails:
+#   1. extraction of the routed database, in a process of its own, since a
+#      database written after extraction in the same session can lose wires;
+#   2. slew and capacitance repair, setup repair with a margin and hold repair
+#      with a margin, all without removing buffers;
+#   3. legalizing of the new and resized cells only, the others held;
+#   4. wires taken off every net whose pins changed or moved, incremental
+#      global routing and detailed routing of those nets, then filler.
+# Timing after the repair reads the extracted parasitics for unchanged nets
+# and the resizer's own estimate for the changed ones; the finish stage
+# extracts the result again and reports it.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+
+set setup_margin $::env(ROUTE_ECO_SETUP_MARGIN_PS)
+set hold_margin  $::env(ROUTE_ECO_HOLD_MARGIN_PS)
+set block [ord::get_db_block]
+set eco_dir $::env(RESULTS_DIR)/eco
+file mkdir $eco_dir
+
+proc eco_slacks {label} {
+    utl::info FLW 971 "Route ECO, $label:"
+    report_worst_slack -max -digits 2
+    report_worst_slack -min -digits 2
+    report_tns -digits 2
+    utl::info FLW 975 "Route ECO, $label: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold endpoints below zero."
+    report_check_types -max_slew -max_capacitance -violators
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics of the routed design
+# ----------------------------------------------------------------------------
+orfs_write_db $eco_dir/route_before_eco.odb
+set ::env(ECO_EXTRACT_ODB)  $eco_dir/route_before_eco.odb
+set ::env(ECO_EXTRACT_SPEF) $eco_dir/route_before_eco.spef
+exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    $::env(FLOW_SCRIPTS)/extract_spef.tcl >@ stdout 2>@ stderr
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $eco_dir/route_before_eco.spef
+}
+eco_slacks "before repair (extracted parasitics)"
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Each cell's master and place, and each signal net's pins, are noted first,
+# so that what the repair changes can be found afterwards.
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc net_pins {net} {
+    set pins {}
+    foreach pin [$net getITerms] {
+        lappend pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    }
+    return [lsort $pins]
+}
+set net_before {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+        dict set net_before [$net getName] [net_pins $net]
+    }
+}
+
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $::env(ROUTE_ECO_SLEW_MARGIN) -cap_margin $::env(ROUTE_ECO_CAP_MARGIN)
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin
+
+# Only new and resized cells move in legalizing.
+set touched {}
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        lappend touched $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires come off every net whose pins changed, or whose cells were added,
+# resized or moved.
+set rewire {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            dict set rewire [$net getName] $net
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $net_before $name] || [dict get $net_before $name] ne [net_pins $net]} {
+        dict set rewire $name $net
+    }
+}
+set destroyed 0
+dict for {name net} $rewire {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+global_route -end_incremental
+utl::info FLW 972 "Route ECO: [llength $touched] cells added or resized, [dict size $rewire] nets to route again ($destroyed had wires)."
+eco_slacks "after repair (extracted parasitics, changed nets estimated)"
+
+# ----------------------------------------------------------------------------
+# Routing of the changed nets
+# ----------------------------------------------------------------------------
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+if {[repair_antennas]} {
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+if {![design_is_routed]} {
+    utl::error FLW 973 "Route ECO: the design has unrouted nets."
+}
+set drc [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+set violations [regexp -all -line {^violation type} [read $drc]]
+close $drc
+if {$violations > 0} {
+    utl::error FLW 974 "Route ECO: detailed routing ended with $violations violations."
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# The copy is dated now, so that the flow takes it as newer than its source.
+file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file mtime $::env(RESULTS_DIR)/6_1_fill.sdc [clock seconds]
