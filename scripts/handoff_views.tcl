@@ -66,11 +66,15 @@ if {$unannotated} { stop "$unannotated loaded nets have no parasitics in $::env(
 # ----------------------------------------------------------------------------
 # The engine's constraints give every input a driving cell, its clock ports
 # too, and the view would count that cell into every arc. The clock ports are
-# left out of it here, as the slice's constraints do by themselves under
-# ACL_TIMING_VIEW. HANDOFF_CLOCK_DRIVER=1 keeps the driver, for the
-# read-back's planted fault only.
-set ::env(ACL_TIMING_VIEW) 1
+# left out of it here, as the constraints of both levels do by themselves
+# under ACL_TIMING_VIEW. HANDOFF_CLOCK_DRIVER=1 keeps the driver, for the
+# read-back's planted fault only, and so leaves ACL_TIMING_VIEW unset: with it
+# set, the engine's constraints drop the clock driver themselves and the
+# planted view came out equal to the good one.
 set keep_driver [expr {[info exists ::env(HANDOFF_CLOCK_DRIVER)] && $::env(HANDOFF_CLOCK_DRIVER) eq "1"}]
+if {!$keep_driver} {
+    set ::env(ACL_TIMING_VIEW) 1
+}
 if {!$keep_driver} {
     rename set_driving_cell constrained_driving_cell
     proc set_driving_cell {args} {
