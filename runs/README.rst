@@ -179,3 +179,21 @@ global routing, DRC the count of sign-off's deck. Areas are standard-cell areas 
      - 0
      - 4 (M6.W.3)
      - 3,330
+   * - route_engine_08
+     - engine
+     - GDS with route ECO, whole sign-off, SIGNOFF PASS
+     - +20.7
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 3,333
+   * - route_slice_05
+     - slice
+     - trial: column buffers on straps, whole sign-off
+     - +74.4
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 4,626

@@ -10,7 +10,8 @@
 # to the hundredth of a ps there). This stage times the routed design on its
 # own extracted parasitics and repairs what fails:
 #   1. extraction of the routed database, in a process of its own, since a
-#      database written after extraction in the same session can lose wires;
+#      database written after extraction in the same session can lose wires,
+#      and the constraints read again on its parasitics;
 #   2. slew and capacitance repair, setup repair with a margin and hold repair
 #      with a margin, all without removing buffers;
 #   3. legalizing of the new and resized cells only, the others held;
@@ -53,6 +54,20 @@ exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $eco_dir/route_before_eco.spef
 }
+
+# The port budgets count from the register at the mean clock arrival, which
+# the constraints pick when they are read. The flow picked it after the tree,
+# on estimated wire (u_key_queue/entries[7][32]), and sign-off, which reads the
+# constraints on the routed design, picked u_spine/g_pair[3].index[5], 30 ps
+# later at SS. A repair on the tree's pick put a hold buffer on res_ready that
+# left it 10 ps short of setup in sign-off (route_engine_08, first pass). The
+# constraints are read again here on the extracted parasitics and written out
+# for the finish stage; this session then picks u_spine/g_pair[3].data[204],
+# beside sign-off's. The picks need not be equal: sign-off times one corner a
+# session, and this session has the slow and fast corners loaded together.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 eco_slacks "before repair (extracted parasitics)"
 
 # ----------------------------------------------------------------------------
@@ -161,6 +176,4 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-# The copy is dated now, so that the flow takes it as newer than its source.
-file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-file mtime $::env(RESULTS_DIR)/6_1_fill.sdc [clock seconds]
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -9,12 +9,16 @@ at 1.0 GHz with OpenROAD-flow-scripts and the project's own Tcl hooks. The speci
 
 ## Status
 
-The slice is signed off: `signoff run` gives SIGNOFF PASS (28 checks) on its fourth layout (`route_slice_04`), and
-four builds of it from an empty `build/` at 8 threads gave the same figures (setup 67.86 ps at the flow's final
-report, the last in this session). The engine is not signed off yet:
-its last run to reach sign-off is `route_engine_03` (at RTL freeze), and the runs since then were stopped
-before sign-off once their reports showed a cause (`route_engine_04` to `route_engine_06`) or have not reached it yet (`route_engine_07`). The open items are listed
-below and, with their figures, in `signoff/pending`.
+Both levels have passed sign-off, each in its own run: `signoff run` gives SIGNOFF PASS for the slice on its
+fourth layout (`route_slice_04`, 28 checks; four builds of it from an empty `build/` at 8 threads gave the same
+figures) and for the engine on `route_engine_08` (29 checks), whose routed database comes from the flow's timing
+ECO stage. Both rows of `runs/signoff.csv` come from those runs. The project's own checks passed on the same
+layouts: floorplan checks of both levels, scan flush of both, flat timing at SS and FF in both modes, the
+four-state reset simulation, and the IR maps. What is not yet done: the two levels have not passed together in
+one `make signoff` from an empty `build/` (the engine's run restarted from global routing on the kept placement
+and tree), the hand-off read-back names another `pclk` reference register than sign-off (all its judged ports are within tolerance), the slice's power-virus hot spot
+is cleared only in a trial run (`route_slice_05`), and `signoff run --release` has not been run. The open items
+are listed below and in `signoff/pending`.
 
 The targets against the measured results are given in the following table. Each figure names the run that made it
 (records in `runs/`).
@@ -22,21 +26,23 @@ The targets against the measured results are given in the following table. Each 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | `clk` period, `func`, slice | 1.0 ns | setup +71.6 ps, hold +10.8 ps over SS, TT and FF | `route_slice_04` |
-| `clk` period, `func`, engine | 1.0 ns | setup -91.5 ps, hold +3.4 ps (open); +13.67 ps setup at global routing in `route_engine_06`, not routed to the end | `route_engine_03`, `route_engine_06` |
-| both clocks in `shift` | 10 ns | slice setup +4.67 ns; engine setup +762.2 ps at SS | `route_slice_04`, `route_engine_03` |
+| `clk` period, `func`, engine | 1.0 ns | setup +20.71 ps at SS, hold +15.09 ps at FF | `route_engine_08` |
+| both clocks in `shift` | 10 ns | slice setup +4.67 ns; engine setup +732.0 ps at SS | `route_slice_04`, `route_engine_08` |
 | throughput, `FIGURE lookups_per_us` | at least 35.7 | 53.571 (3 keys per pass) | `bench_01`, every sign-off run |
 | latency, `FIGURE latency_cycles` | at most 70 | 68 | `bench_01`, every sign-off run |
 | static IR drop, slice | 0.5% | 0.39% VDD, 0.42% VSS | `route_slice_04` |
-| static IR drop, engine | 1.9% | 1.41% VSS with the slices' power at 40.22 mW each, on the grid of `route_engine_03`, from a power and IR run only | `route_engine_03` (integration notes, section 5) |
+| static IR drop, engine | 1.9% | 1.310% VDD, 1.413% VSS (9.89 mV), with the slices' power at 40.24 mW each | `route_engine_08` |
+| combined drop at the worst slice | 3% at 1.25 times virus power | (1.413% + 0.42%) x 1.25 = 2.29% on VSS | `route_engine_08`, `route_slice_04` |
 | slice cells | 48,000 ceiling | 25,378 synthesized | `route_slice_04` |
-| engine own cells | 22,000 ceiling | 18,425 synthesized (17,054 logic cells), 22,864 placed | `route_engine_03` |
+| engine own cells | 22,000 ceiling | 18,425 synthesized (17,054 logic cells), 23,089 placed | `route_engine_08` |
 | slice utilization, plan's formula | 53% routed | 52.7% | `route_slice_03` |
 | slice outline | 1.5:1 | 150.228 x 100.98 um (1.49:1) | `route_slice_04` |
-| engine outline | about 700 x 215 um | 700 x 222 um | `route_engine_03` |
-| skew across all slice registers | at most 100 ps | 89.9 ps at SS, 58.7 ps at FF | flat timing of `route_slice_03` and `route_engine_03` |
+| engine outline | about 700 x 215 um | 700 x 222 um | `route_engine_08` |
+| skew across all slice registers | at most 100 ps | 93.5 ps at SS, 59.5 ps at FF | flat timing of `route_slice_04` and `route_engine_08` |
+| flat timing, both levels | no miss at SS and FF, `func` and `shift` | setup +2.1 ps at SS `func`, hold +4.2 ps at FF (into the slices) | flat timing of `route_slice_04` and `route_engine_08` |
 | SLVT share | at most 25% per level | 0% at both levels (none offered to the flow) | `checks-slice`, `checks-engine` |
-| routing layers | M6 slice, M7 engine | M2 to M6 slice, M2 to M7 engine, passed `routing` | `route_slice_04`, `route_engine_03` |
-| mutants caught | 26 of 30, 14 of 20 | engine 29 of 30 and 20 of 20, slice 28 of 30 and 17 of 20 (default draw) | `mutants_01` |
+| routing layers | M6 slice, M7 engine | M2 to M6 slice, M2 to M7 engine, passed `routing` | `route_slice_04`, `route_engine_08` |
+| mutants caught | 26 of 30, 14 of 20 | engine 29 of 30 and 20 of 20, slice 28 of 30 and 17 of 20 (default draw) | `mutants_01`; engine again in `route_engine_08` |
 | coverage | 90% lines and branches | engine 100% and 99.4%, slice 100% and 100% | sign-off `coverage` |
 | SRAM power | about 5 mW each | 3.25 to 3.30 mW from Liberty and 1.75 mW added | `route_slice_04` |
 | slice power, virus | | 40.24 mW | `route_slice_04` |
@@ -58,7 +64,7 @@ contain), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, OpenROAD, OpenSTA, Veril
 | `make ci` | the test command (17 minutes on a clean clone with 8 threads beside other runs): bench, mutants and coverage of both levels, the four-state reset simulation, the slice through placement with its floorplan and placement checks and their planted faults, and early sign-off of the placed slice and of the engine's netlist |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the project's own checks: floorplan checks, scan flush and the planted faults of both, IR maps, flat timing, four-state reset simulation |
 | `make slice-final`, `make slice-views` | the slice to GDS, then its timing views (one corner a session) and abstract |
-| `make engine-final` | the engine to GDS on the slice's views |
+| `make engine-final` | the engine to GDS on the slice's views, with the timing ECO stage on the routed database (`engine_route_eco.tcl`) before the finish stage |
 | `make checks-slice`, `make checks-engine`, `make checks-negative` | the project's floorplan, utilization, keep-out, channel, pin-side, orientation and SLVT checks, and their planted faults |
 | `make scan-flush-slice`, `make scan-flush-engine`, `make scan-flush-negative` | a pattern shifted through every scan chain of a netlist, and the same on a broken chain |
 | `make reset-fourstate`, `make reset-fourstate-negative` | four-state Icarus simulation of the reset, and the same with one reset removed |
@@ -84,23 +90,26 @@ has a row in `signoff/pending` until it passes on the routed levels.
 
 ## Open
 
-Every miss stands in `signoff/pending` with its figure and cause. In short:
+Every miss of a check stands in `signoff/pending` with its figure and cause. In short:
 
-- The engine has no routed run with the current flow. `route_engine_05` stalled in detailed routing at 16,491
-  violations, where placement had packed the result queue into the spine's east end; at placement density 0.45
-  `route_engine_06` met setup at global routing (+13.67 ps at SS) and routed down to 79 violations, all on the
-  clock trunk's double-width wire on M4 and M5, which the platform allows only as rectangles. With double width
-  on M6 and M7 only, `route_engine_07` met setup at global routing (+20.86 ps at SS) and detailed routing ended
-  with no violation; its sign-off has not been run yet.
-- The engine's `slack`, `electrical`, `clocks` and `levels` rows and flat timing still carry the figures of
-  `route_engine_03`, the last engine run to reach sign-off; the flow has changes for each (mid-branch trunk
-  repeaters, no buffer removal in repair, clock-reach buffers, content-staged slice build), not yet judged on a
-  routed engine.
-- The engine's `record` row waits on a passing run.
-- A timing ECO stage on the routed engine (repair on a new global route of the routed design, then incremental
-  routing of the changed nets) is written but not yet tried on a routed database, so it is not in the flow.
-- Power-virus hot spots: the slice's worst drop on both rails lies at the lane B SRAM clock buffer
-  (`sram_clock_buffer_b`), not yet cleared; the engine's spread of its trunk and delay buffers is not yet judged.
-- Release 1.0: no clean `make signoff` of both levels and no `signoff run --release` yet.
+- One `make signoff` from an empty `build/` has not yet given both levels' results together: the slice's
+  sign-off passed in this session's `make signoff`, and the engine's `route_engine_08` restarted at global routing
+  on the placement and tree kept from `route_engine_06` (content-staged), then ran its ECO, finish stage,
+  sign-off and the project's checks one by one. No `signoff run --release` yet, so no release 1.0.
+- Hand-off read-back (`make handoff-readback`): every judged port of the engine's slow view is within 10 ps of
+  sign-off, but the view's latency file names another `pclk` reference register than sign-off does (their
+  arrivals are 6.13 ps apart). The view is written without a driver on the clock ports, which moves the register
+  nearest the mean arrival. The check stays as it is and fails.
+- Power-virus hot spots: the slice's worst drop on both rails lies at the lane B SRAM column clock buffer
+  (`sram_clock_buffer_b`, 0.387% VDD and 0.419% VSS in `route_slice_04`). The trial `route_slice_05`, with the
+  column buffers centred on the M5 strap pairs, took the worst to 0.243% and 0.248% with timing held, and its
+  sign-off passed; the change is not in the flow yet, since it rebuilds the engine on the slice's new views. The
+  engine's worst points (1.31% VDD, 1.41% VSS) are the north slices' supply pins; no grid change for them has
+  been tried.
+- Thin margins on the routed engine: flat timing's setup at SS in `func` is +2.1 ps, and the skew over all slice
+  flip-flops 93.5 ps against 100 ps (`route_engine_08`).
+- The flow's `6_final.sdc` of the engine is the routing stage's copy, whose port budgets count from the
+  reference register picked after the tree; the ECO and the finish report read the constraints again on the
+  extracted design.
 - `scripts/check_engine_floorplan.py` repeats parts of `flow/scripts/check_floorplan.py` (a shared module is still
   to be made).
