@@ -13,8 +13,12 @@ and registers are given in the Sunrose-ACL Engine Interface document, and its ar
 Rule-Match Engine specification.
 
 Every figure names the run that made it (records in ``runs/``). Unless marked, slice figures come from run
-route_slice_04, whose sign-off passed. The engine's figures are those of run route_engine_03 at RTL freeze, which is
-not signed off yet, and a later engine run supersedes them. Section 11 lists what is still open.
+route_slice_04, whose sign-off passed, and engine figures from the final pass of run route_engine_08. The engine's
+routed database in that pass comes from the flow's route ECO stage, which repairs the routed design on its extracted
+parasitics against constraints read again on them, and routes the changed nets again. The engine's sign-off of that
+pass ended with ``SIGNOFF PASS acl_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record``.
+Each level has passed sign-off in its own run, but the two have not yet passed together in one build from a clean
+checkout, and no release run has been made. Section 11 lists what is still open.
 
 1 Outline and pins
 ==================
@@ -24,7 +28,7 @@ not signed off yet, and a later engine run supersedes them. Section 11 lists wha
 
 Both blocks are rectangles with their origin at the lower-left corner, as the following table gives. The die
 areas are goals of sign-off at both levels. The slice's sign-off on the layout of run route_slice_04 passed its
-goal, and the engine's has not run against it yet.
+goal, and the engine's sign-off of run route_engine_08 passed its own.
 
 =========== ====================== ===================================== ================ ==================
 Block       Die (um)               Core (um)                             Die area (um2)   Goal (um2)
@@ -34,8 +38,9 @@ acl_engine  700 x 222              0.54 to 699.408 x 0.54 to 221.40      155,400
 =========== ====================== ===================================== ================ ==================
 
 The slices stand inside the engine at the places in the following table (lower-left corners of the placed
-outlines, run route_engine_03). The south row is mirrored about the x axis (MX, written FS in DEF) so that its
-ports face the spine. Channels between the slices of a row are 3.996 um wide.
+outlines, run route_engine_08, which kept the outline of 700 x 222 um and the floorplan). The south row is mirrored
+about the x axis (MX, written FS in DEF) so that its ports face the spine. Channels between the slices of a row are
+3.996 um wide.
 
 ======== ======================== =========== ==========================
 Slice    Lower-left corner (um)   Orient      Row
@@ -56,8 +61,9 @@ registers and the synchronizers.
 1.2 Pin sides
 -------------
 
-The engine's 277 signal pins stand on three edges, as the following table gives (pin places from the routed
-layout of run route_engine_03).
+The engine's 277 signal pins stand on three edges, as the following table gives. The spans are pin places from
+the routed layout of run route_engine_03 and have not been measured again. The floorplan checks of run
+route_engine_08 found every one of the 277 pins on its edge.
 
 =========================================================== ===== ======= ===== ==========================
 Pins                                                        Count Edge    Layer Span (um)
@@ -94,7 +100,7 @@ acl_engine  VSS    M9      117           2.0 um, 6 um               vertical at 
 
 The power layers are used as the following table gives. Signals route on M2 to M6 in the slice and on M2 to M7 in
 the engine, and sign-off found no net above those layers (``routing`` check of runs route_slice_04 and
-route_engine_03). M8 and M9 carry power only. Their straps, 2 um wide with 1 um between a VDD and a VSS strap,
+route_engine_08). M8 and M9 carry power only. Their straps, 2 um wide with 1 um between a VDD and a VSS strap,
 cover the whole engine, so no chip routing is planned across the block.
 
 ====== =============================================== =====================================================
@@ -140,7 +146,7 @@ engine's lower-left corner. It stands in the north row against the spine, betwee
 bumps at (325, 125) (VDD) and (375, 125) (VSS). The engine holds no cell, no placement row and no shape on M1 to M7
 inside it. A placement blockage and routing obstructions on M1 to M7 keep it free, and the rows are cut around it.
 Only the engine's M8 and M9 power straps cross it. ``make checks-engine`` passes its keep-out items on the routed
-engine (run route_engine_03). The monitor itself is placed by the chip.
+engine (run route_engine_08). The monitor itself is placed by the chip.
 
 5 IR drop
 =========
@@ -157,10 +163,7 @@ The drops measured so far are given in the following table.
 Level             Share   Power in the analysis             VDD                VSS                Run
 ================= ======= ================================= ================== ================== ======================
 slice             0.5%    40.2 mW, SRAMs with 1.75 mW added 0.39% (2.71 mV)    0.42% (2.94 mV)    route_slice_04
-engine            1.9%    327.33 mW, slices at 40.22 mW     1.3097% (9.17 mV)  1.4121% (9.88 mV)  route_engine_03 with
-                                                                                                  the slices' power
-                                                                                                  (power and ir only)
-engine            1.9%    5.6 mW, slices left out           0.58% (4.07 mV)    0.60% (4.17 mV)    route_engine_03
+engine            1.9%    327.45 mW, slices at 40.24 mW     1.310% (9.17 mV)   1.413% (9.89 mV)   route_engine_08
 engine, old grid  1.9%    341 mW, slices included           3.06%              3.21%              route_engine_01
 ================= ======= ================================= ================== ================== ======================
 
@@ -169,23 +172,22 @@ worst point on both rails is the clock buffer of the lane B SRAM column (``sram_
 y 50.8 um on VDD and 50.5 um on VSS). The layout of run route_slice_03 with 2.2 mW added drew 42.0 mW and dropped the
 same 0.39% and 0.42%, so the SRAMs' own current does not set the slice's drop.
 
-The sign-off of run route_engine_03 gave the slices no power, because the slice GDS that it merged was not the one
-that the slice's own sign-off had judged (section 11). Its worst points are clock buffers near x 26 um and y 161 um,
-west of slice 1, and it does not judge the grid under the slices. A second sign-off run on the same layout, with its
-power and ir checks only, counted each slice at 40.22 mW and gave the engine 327.33 mW. That run's worst point on
-both rails lies in slice 7 (``u_slice7``, near x 597 um and y 170 um), at 1.3097% on VDD and 1.4121% (9.88 mV) on VSS,
-within the engine's share of 1.9%. Run route_engine_01 had the slices' power on a grid with M8 and M9 straps every
-10 um and M7 straps every 5.4 um, and its worst points were at the middle of the north slices. The present grid has
-those straps every 6 um and 2.7 um.
+The sign-off of run route_engine_08 counted each slice at the 40.24 mW of its own run and gave the engine 327.45 mW.
+Its worst point on both rails lies over slice 7 (``u_slice7``, at x 597.35 um, with y 169.77 um on VDD and 169.38 um
+on VSS), at 1.310% (9.17 mV) on VDD and 1.413% (9.89 mV) on VSS, within the engine's share of 1.9%. The hot-spot
+report of the same run puts the next worst points at the same height over slices 1, 3 and 5, at 7.5 to 9.3 mV.
+Run route_engine_01 had the slices' power on a grid with M8 and M9 straps every 10 um and M7 straps every 5.4 um,
+and its worst points were at the middle of the north slices. The present grid has those straps every 6 um and
+2.7 um.
 
-The drops of the two levels add at the worst slice. On VSS, the worse rail, the engine's 1.41% (route_engine_03 with
-the slices' power) and the slice's own 0.42% (route_slice_04) come to (1.41% + 0.42%) x 1.25 = 2.29% at 1.25 times
-the virus's power, against the limit of 3%. VDD comes to 2.12% in the same way. The worst points of the two levels
-are added as if they coincided, so the figure errs high.
+The drops of the two levels add at the worst slice. On VSS, the worse rail, the engine's 1.413% (route_engine_08)
+and the slice's own 0.42% (route_slice_04) come to (1.413% + 0.42%) x 1.25 = 2.29% at 1.25 times the virus's power,
+against the limit of 3%. VDD comes to (1.310% + 0.387%) x 1.25 = 2.12% in the same way. The worst points of the
+two levels are added as if they coincided, so the figure errs high.
 
-The IR maps in ``runs/img/`` are those of the layout of run route_slice_03 (``ir_slice_VDD.png`` and
-``ir_slice_VSS.png``) and of run route_engine_03 without the slices' power (``ir_engine_VDD.png`` and
-``ir_engine_VSS.png``). No map has been drawn for run route_slice_04 or for the engine with the slices' power.
+The IR maps in ``runs/img/`` are those of the layout of run route_slice_04 (``ir_slice_VDD.png`` and
+``ir_slice_VSS.png``), of the trial run route_slice_05 (``ir_slice_05_VDD.png`` and ``ir_slice_05_VSS.png``) and of
+run route_engine_08 with the slices' power (``ir_engine_VDD.png`` and ``ir_engine_VSS.png``).
 
 6 Clocks
 ========
@@ -212,24 +214,24 @@ and no clock is generated or divided inside.
 ----------------------------
 
 The insertion delay of each clock, from its pin to the mean arrival at the engine's port registers, is given in the
-following table (run route_engine_03, sign-off, equal in both modes). Port skew is the largest distance of a port
+following table (run route_engine_08, sign-off, equal in both modes). Port skew is the largest distance of a port
 register's clock arrival from that mean.
 
 ======== ======= =============== =============== =============== ==============================
 Clock    Corner  Insertion (ps)  Port skew (ps)  Port registers  Limit of the port skew
 ======== ======= =============== =============== =============== ==============================
-``clk``  SS      681.5           45.1            170             50 ps in ``func``
-``clk``  TT      519.6           45.8            170             50 ps in ``func``
-``clk``  FF      426.7           46.0            170             50 ps in ``func``
-``pclk`` SS      250.7           38.0            257             500 ps
-``pclk`` TT      176.7           30.3            257             500 ps
-``pclk`` FF      137.1           25.6            257             500 ps
+``clk``  SS      609.0           46.1            171             50 ps in ``func``
+``clk``  TT      454.7           31.5            171             50 ps in ``func``
+``clk``  FF      366.0           23.4            171             50 ps in ``func``
+``pclk`` SS      257.7           47.6            258             500 ps
+``pclk`` TT      182.1           38.5            258             500 ps
+``pclk`` FF      141.2           32.2            258             500 ps
 ======== ======= =============== =============== =============== ==============================
 
-The skew over the engine's own ``clk`` registers is 245.5 ps (sign-off's ``clock_skew_ns``, run route_engine_03).
-Inside the slices, flat timing of both levels' routed netlists gives 89.9 ps of skew across all 53,480 slice
-flip-flops at SS and 58.7 ps at FF, against the specification's 100 ps (``make flat-timing``, run
-route_engine_03).
+The skew over the engine's own ``clk`` registers is 216.3 ps (sign-off's ``clock_skew_ns``, run route_engine_08).
+Inside the slices, flat timing of both levels' routed netlists gives 93.5 ps of skew across all 53,480 slice
+flip-flops at SS and 59.5 ps at FF, against the specification's 100 ps (``make flat-timing`` on runs route_slice_04
+and route_engine_08).
 
 The slice's clock figures are given in the following table (run route_slice_04). Its sign-off drives the ``clk``
 pin with a BUFx2 and measures the mean arrival at its 359 port registers, while its timing-view sessions leave the
@@ -254,8 +256,10 @@ FF      169.0                      158.87                             16.7
 Every port budget is counted from the mean clock arrival at the engine's port registers. The SDC takes it from the
 port register whose arrival lies nearest that mean at every corner, so a chip that meets the budgets must deliver
 its own launch and capture clocks at that time, which is the insertion delay of section 6.2 after the engine's
-clock pin. The budgets are given in the following table, as the outside share of the cycle (maximum) and the
-earliest outside change (minimum).
+clock pin. The register is picked when the constraints are read, so sign-off picks it on the routed design. At SS
+it is ``u_spine/g_pair[3].index[5]`` at 609.1 ps on ``clk`` and ``u_apb_regs/apb_prdata[6]`` at 258.4 ps on
+``pclk`` (run route_engine_08). The budgets are given in the following table, as the outside share of the cycle
+(maximum) and the earliest outside change (minimum).
 
 ======================================================= ========= =========== ============ ============
 Ports                                                   Clock     ``func``    ``shift``    Minimum
@@ -278,8 +282,10 @@ without clock latency and without a hold check. The paths between ``clk`` and ``
 10 ns.
 
 Timing uses 5% on-chip variation on cells and nets, early and late, and 10% on the SRAM, whose Liberty is typical
-only. The ports in the route_engine_03 sign-off had these worst slacks: output setup +54.4 ps at SS
-(``scan_out[3]``), output hold +24.0 ps at FF (``res_index[2]``), and input hold +3.4 ps at FF (``scan_in[16]``).
+only. The ports in the route_engine_08 sign-off had these worst slacks: input setup +23.1 ps at SS
+(``res_ready``), output setup +51.5 ps at SS (``scan_out[15]``), input hold +18.9 ps at FF (``apb_pwdata[27]``), and
+output hold +54.3 ps at FF (``key_ready``). Flat timing of both levels (runs route_slice_04 and route_engine_08)
+leaves +2.1 ps at SS on the same ``res_ready`` path into the result queue.
 
 7.2 Drivers and loads
 ---------------------
@@ -296,7 +302,7 @@ acl_slice       driven by ``BUFx2_ASAP7_75t_R``; ``clk``     5 fF load
 =============== ============================================ ==============================================
 
 No port of the engine meets logic without a buffer between, as sign-off's ``port_buffers`` item found (run
-route_engine_03). A driver weaker than BUFx2 or a load above 5 fF is outside what was timed.
+route_engine_08). A driver weaker than BUFx2 or a load above 5 fF is outside what was timed.
 
 The slice ports face the engine's spine registers. Their budget is 600 ps of the cycle for the engine's side in
 ``func`` and 5 ns in ``shift``, with the same drivers and loads (the specification, section 8.2).
@@ -330,7 +336,7 @@ internal resets follow the pins in test.
 
 The write handshake crosses between the domains through four two-flop synchronizers (the request into ``clk``, and
 the acknowledge, BUSY and ENGINE_READY into ``pclk``), and its 219 bits of staging data cross as qualified data.
-Sign-off's ``crossings`` check lists 227 crossings, every one of them declared (run route_engine_03).
+Sign-off's ``crossings`` check lists 227 crossings, every one of them declared (run route_engine_08).
 
 9 Test
 ======
@@ -341,7 +347,7 @@ Sign-off's ``crossings`` check lists 227 crossings, every one of them declared (
 Every flip-flop is an SDFHx1 scan flip-flop except the 12 synchronizer stages (four of the reset synchronizers and
 eight of the handshake). The engine has 19 chains with 57,796 scan flip-flops, as the following table gives. Each
 chain has one clock. The counts come from the scan flush of the final netlists (``make scan-flush-engine``, run
-route_engine_03), which shifted a pattern through every chain and passed.
+route_engine_08), which shifted a pattern through every chain and passed.
 
 ========== ============ ========= ============ ==================================================
 Chain      Clock        Through   Length       Output after shifting in
@@ -364,7 +370,7 @@ location after the clock tree, leaf by leaf, so that shift paths rarely join reg
 In the ``shift`` mode ``scan_en`` = 1 and ``test_mode`` = 1, and both clocks run at 100 MHz. Every scan flip-flop
 then takes its scan input, every clock gate is held open, and the reset pins bypass their synchronizers. The longest
 chain takes 3,343 cycles, 33.4 us, to load. Sign-off times ``shift`` at every corner, with a worst setup slack of
-+762.2 ps on the engine (run route_engine_03) and +4.67 ns on the slice (run route_slice_04). In ``func`` both pins
++732.0 ps on the engine (run route_engine_08) and +4.67 ns on the slice (run route_slice_04). In ``func`` both pins
 are 0. The capture of a test pattern (``scan_en`` = 0 with ``test_mode`` = 1) is not a sign-off mode and has not
 been timed.
 
@@ -419,7 +425,14 @@ of RC rules for the slow and the fast corner, so they are identical. The mode SD
 sign-off's ``at_mean_arrival`` procedure, which picks the port register nearest the mean clock arrival at every
 corner, and sign-off writes the resolved constraints, with that register's pin named, as ``effective.sdc`` of each
 mode and corner. The engine's GDS holds the slices' GDS, so it must be merged from the slice GDS that the slice's
-sign-off judged (section 11).
+sign-off judged, which sign-off's ``levels`` check confirmed for run route_engine_08.
+
+The slow engine view is read back against sign-off at SS with a tolerance of 10 ps (``make handoff-readback``). On
+the hand-off files of run route_engine_08 the 64 output setup and 64 output hold checks that it judges pass, and it
+fails on one item: the view's ``pclk`` latency names ``u_apb_regs/g_stage[0].value[10]`` as the reference register,
+where sign-off at SS picks ``u_apb_regs/apb_prdata[6]`` (252.3 ps in the view, 258.4 ps in sign-off). Its two
+planted faults, the fast view handed over as the slow one and a slow view written with the driver on the clock
+ports, are rejected (``make handoff-readback-negative``, run route_engine_08).
 
 11 Estimates and open items
 ===========================
@@ -439,22 +452,26 @@ parasitics                       One set of RC rules serves every corner.
 LVS                              The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the cells'
                                  pins and extracted no device.
 DRC                              The deck ran on a sample of windows (36 of the slice's 176 in run route_slice_04,
-                                 322 of the engine's 1,610 in run route_engine_03), and rules that stock blocks
+                                 322 of the engine's 1,610 in run route_engine_08), and rules that stock blocks
                                  break too were not judged.
 ================================ ==================================================================================
 
-The slice's sign-off of run route_slice_04 gave SIGNOFF PASS. The misses of run route_engine_03 and of flat timing
-are given in the following table. Each stands in ``signoff/pending`` with its cause.
+The slice's sign-off of run route_slice_04 gave SIGNOFF PASS, and the engine's sign-off of run route_engine_08
+gave SIGNOFF PASS with 29 checks passed. Flat timing of the two levels on those runs passes at SS and FF in both
+modes, with a worst setup slack of +2.1 ps at SS in ``func`` and a worst hold slack of +4.2 ps at FF on
+``cmd_write_sel`` into the slices. The items still open are given in the following table.
 
 ================== ================================================================================================
-Check              Miss
+Item               State
 ================== ================================================================================================
-engine slack       setup -91.5 ps at SS in ``func``, 59 of 11,292 endpoints, on the broadcast to the east slice pairs
-engine electrical  68 pins of the result merge over the 320 ps slew limit at SS (worst 1.02 ns)
-engine clocks      12 APB clock pins at 75.1 ps of slew at TT, against 60 ps
-engine levels      no slice run judged the slice GDS that the engine merged, so the engine's sign-off left out the
-                   slices' power in its IR check (section 5 gives a run of power and ir with it)
-flat timing        hold at FF misses by 4.1 ps on ``cmd_write_sel`` into the slices, on the netlists of runs
-                   route_slice_03 and route_engine_03. Run route_slice_04 repairs the slice's input hold against an
-                   arrival 8 ps earlier, and flat timing has not been run with that slice.
+slice IR hot spot  In run route_slice_04 the virus's worst drop on both rails lies at the lane B SRAM column clock
+                   buffer (``sram_clock_buffer_b``), 0.387% on VDD and 0.419% on VSS, within the slice's 0.5%. The
+                   trial run route_slice_05 centres the column buffers on the M5 supply straps and gives 0.243% and
+                   0.248%. That change is not in the flow yet and enters with the next engine run.
+hand-off read-back Fails on the files of run route_engine_08 with one miss, the slow view's ``pclk`` reference
+                   register (section 10). Its planted faults are rejected with their own messages.
+clean build        The two levels have not yet passed together in one ``make signoff`` from a clean checkout. Run
+                   route_engine_08 restarted from global routing on the placement and clock tree of run
+                   route_engine_06.
+release            ``signoff run --release`` has not been run at either level.
 ================== ================================================================================================

@@ -54,7 +54,7 @@ flat timing, SS func                             setup -29.9 ps (the engine's ow
 flat timing, FF func and shift                   hold +4.1 ps
 skew across all slice flip-flops                 96.3 ps at SS, 63.1 ps at FF (limit 100 ps)
 engine scan flush, four-state reset              pass
-hand-off read-back, slow view                    3 of 64 output setup checks 11.2 to 13.1 ps off sign-off
+hand-off read-back, slow view                    3 of 64 output setup checks 11.0 to 13.1 ps off sign-off
                                                  (tolerance 10 ps), and the pclk reference register
                                                  differs; the median offset is +8.8 ps
 ================================================ ==================================================

@@ -10,7 +10,7 @@ at 1.0 GHz with OpenROAD-flow-scripts and the project's own Tcl hooks. The speci
 ## Status
 
 Both levels have passed sign-off, each in its own run: `signoff run` gives SIGNOFF PASS for the slice on its
-fourth layout (`route_slice_04`, 28 checks; four builds of it from an empty `build/` at 8 threads gave the same
+fourth layout (`route_slice_04`, 29 checks; four builds of it from an empty `build/` at 8 threads gave the same
 figures) and for the engine on `route_engine_08` (29 checks), whose routed database comes from the flow's timing
 ECO stage. Both rows of `runs/signoff.csv` come from those runs. The project's own checks passed on the same
 layouts: floorplan checks of both levels, scan flush of both, flat timing at SS and FF in both modes, the
