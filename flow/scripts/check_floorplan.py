@@ -6,9 +6,6 @@ import argparse
 import os
 import re
 import sys
-import tomllib
-
-import odb
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--odb", required=True)
@@ -24,74 +21,13 @@ parser.add_argument("--aspect", type=float, default=1.5, help="width over height
 parser.add_argument("--slvt", type=float, default=25.0, help="percent of standard cells at most")
 args = parser.parse_args()
 
-results = []
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from layout_checks import check, load, outline_as_set, overlaps, report, routing_layers, slvt_share, um, utilization
 
-
-def check(name, passed, figure, limit):
-    verdict = passed if isinstance(passed, str) else ("PASS" if passed else "FAIL")
-    results.append((name, figure, limit, verdict))
-
-
-def report():
-    widths = [max(len(row[i]) for row in results) for i in range(3)]
-    for row in results:
-        print("  ".join(f"{row[i]:<{widths[i]}}" for i in range(3)) + "  " + row[3])
-    failed = sum(1 for row in results if row[3] == "FAIL")
-    print(f"{sum(1 for row in results if row[3] == 'PASS')} passed, {failed} failed, "
-          f"{sum(1 for row in results if row[3] == 'REPORT')} reported")
-    return failed
-
-
-def um(value):
-    return value / dbu
-
-
-def overlaps(box, x1, y1, x2, y2):
-    return box.xMin() < x2 and box.xMax() > x1 and box.yMin() < y2 and box.yMax() > y1
-
-
-def uncounted(master):
-    """Fill and decap, which neither utilization nor the cell count holds."""
-    return master.getType() == "CORE_SPACER" or master.getName().startswith(("FILLER", "DECAP"))
-
-
-def unreadable(kind, error, trace):
-    """A file, key or object that cannot be read fails the check."""
-    check("inputs read", False, f"{kind.__name__}: {error}", "readable odb, config and limits")
-    report()
-    sys.exit(1)
-
-
-sys.excepthook = unreadable
-
-# ----------------------------------------------------------------------------
-# Inputs
-# ----------------------------------------------------------------------------
-for path in (args.odb, args.config, args.limits):
-    if not os.path.isfile(path):
-        raise FileNotFoundError(f"{path} not found")
-
-settings = {}
-text = re.sub(r"\\\n", " ", open(args.config).read())
-for line in text.splitlines():
-    found = re.match(r"\s*(?:override\s+)?export\s+(\w+)\s*:?=\s*(.*)", line)
-    if found:
-        settings[found.group(1)] = found.group(2).split("#")[0].strip()
-limits = tomllib.load(open(args.limits, "rb"))
-
-db = odb.dbDatabase.create()
-odb.read_db(db, args.odb)
-if db.getChip() is None or db.getChip().getBlock() is None:
-    raise RuntimeError(f"{args.odb} holds no block")
-block = db.getChip().getBlock()
-tech = db.getTech()
-dbu = block.getDbUnitsPerMicron()
-core = block.getCoreArea()
-die = block.getDieArea()
-
-macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
-cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
-counted = [inst for inst in cells if not uncounted(inst.getMaster())]
+layout = load(args.odb, args.config, args.limits)
+settings, limits, block, tech = layout.settings, layout.limits, layout.block, layout.tech
+dbu, core, die = layout.dbu, layout.core, layout.die
+macros, cells = layout.macros, layout.cells
 
 routed = any(net.getWire() is not None for net in block.getNets()
              if net.getSigType() not in ("POWER", "GROUND"))
@@ -100,12 +36,7 @@ stage = args.stage if args.stage != "auto" else ("route" if routed else "unroute
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-core_box = [um(core.xMin()), um(core.yMin()), um(core.xMax()), um(core.yMax())]
-die_box = [um(die.xMin()), um(die.yMin()), um(die.xMax()), um(die.yMax())]
-check("core area as set", core_box == [float(v) for v in settings["CORE_AREA"].split()],
-      f"{core_box}", f"CORE_AREA {settings['CORE_AREA']}")
-check("die area as set", die_box == [float(v) for v in settings["DIE_AREA"].split()],
-      f"{die_box}", f"DIE_AREA {settings['DIE_AREA']}")
+outline_as_set(layout)
 
 for name, box in (("outline aspect", die), ("core aspect", core)):
     aspect = box.dx() / box.dy()
@@ -115,24 +46,16 @@ for name, box in (("outline aspect", die), ("core aspect", core)):
 # ----------------------------------------------------------------------------
 # Utilization
 # ----------------------------------------------------------------------------
-# Logic, buffers, clock tree, taps and ties count; fill and decap do not.
-cell_area = sum(inst.getMaster().getArea() for inst in counted)
-macro_area = sum(inst.getMaster().getArea() for inst in macros)
-utilization = 100.0 * cell_area / (core.area() - macro_area)
-judged = abs(utilization - args.utilization) <= args.tolerance if stage == "route" else "REPORT"
-check("utilization", judged,
-      f"{utilization:.1f}% = {cell_area / dbu**2:.0f} / ({core.area() / dbu**2:.0f} - "
-      f"{macro_area / dbu**2:.0f}) um2",
+share, figure = utilization(layout)
+judged = abs(share - args.utilization) <= args.tolerance if stage == "route" else "REPORT"
+check("utilization", judged, figure,
       f"{args.utilization:.0f} +- {args.tolerance}% of core less macros, "
       + ("routed" if stage == "route" else f"judged when routed, {stage} here"))
 
 # ----------------------------------------------------------------------------
 # Threshold voltage
 # ----------------------------------------------------------------------------
-slvt = [inst for inst in counted if inst.getMaster().getName().endswith("_SL")]
-share = 100.0 * len(slvt) / len(counted) if counted else 100.0
-check("SLVT share", bool(counted) and share <= args.slvt,
-      f"{share:.1f}% ({len(slvt)} of {len(counted)} cells)", f"{args.slvt:.0f}% at most")
+slvt_share(layout, args.slvt)
 
 # ----------------------------------------------------------------------------
 # SRAM columns
@@ -281,24 +204,7 @@ check("every scan enable on scan_en", bool(scan_flops) and enabled == scan_flops
 # ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
-flow_top = tech.findLayer(settings["MAX_ROUTING_LAYER"]).getRoutingLevel()
-check("flow's top signal layer", flow_top <= top_layer,
-      settings["MAX_ROUTING_LAYER"], f"{limits['routing']['top_layer']} at most")
-
-supply_top = tech.findLayer(limits["routing"]["top_supply_layer"]).getRoutingLevel()
-supply_layers = set()
-for net in block.getNets():
-    if net.getSigType() in ("POWER", "GROUND"):
-        for wire in net.getSWires():
-            for box in wire.getWires():
-                if not box.isVia():
-                    supply_layers.add(box.getTechLayer().getRoutingLevel())
-pin_layers = {box.getTechLayer().getRoutingLevel() for name in ("VDD", "VSS")
-              for pin in block.findBTerm(name).getBPins() for box in pin.getBoxes()}
-check("supply grid and pins", bool(supply_layers) and max(supply_layers) <= supply_top
-      and pin_layers == {supply_top},
-      f"grid to level {max(supply_layers, default=0)}, pins on levels {sorted(pin_layers)}",
-      f"grid and pins to {limits['routing']['top_supply_layer']}")
+routing_layers(layout, top_layer)
 
 # ----------------------------------------------------------------------------
 # Verdict

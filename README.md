@@ -111,5 +111,3 @@ Every miss of a check stands in `signoff/pending` with its figure and cause. In 
 - The flow's `6_final.sdc` of the engine is the routing stage's copy, whose port budgets count from the
   reference register picked after the tree; the ECO and the finish report read the constraints again on the
   extracted design.
-- `scripts/check_engine_floorplan.py` repeats parts of `flow/scripts/check_floorplan.py` (a shared module is still
-  to be made).
