@@ -101,6 +101,70 @@ proc column_arrival {pins} {
     return $worst
 }
 
+# A column buffer at the centre of its SRAM pins stands at the end of a row,
+# beside the macro's halo, where the rails are fed from one side only: under
+# the power virus it was the slice's worst drop on both rails (route_slice_04,
+# 0.39% and 0.42%, 28.7 uW in 4 um2). It is moved along its row onto the
+# nearest pair of M5 supply straps, whose via stacks then feed its rails where
+# it draws.
+proc strap_centres {} {
+    set block [ord::get_db_block]
+    set layer [[$block getTech] findLayer M5]
+    set centres {}
+    foreach name {VDD VSS} {
+        set xs {}
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box getTechLayer] ne $layer || [$box isVia]} {
+                    continue
+                }
+                if {[$box getDY] > 10 * [$box getDX]} {
+                    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                }
+            }
+        }
+        dict set centres $name [lsort -integer -unique $xs]
+    }
+    set pairs {}
+    foreach vdd [dict get $centres VDD] {
+        set best ""
+        foreach vss [dict get $centres VSS] {
+            if {$best eq "" || abs($vss - $vdd) < abs($best - $vdd)} {
+                set best $vss
+            }
+        }
+        if {$best ne ""} {
+            lappend pairs [expr {($vdd + $best) / 2}]
+        }
+    }
+    return $pairs
+}
+
+# The pair nearest to x whose centre leaves the buffer inside a row at y.
+proc strap_place {x y width} {
+    set block [ord::get_db_block]
+    set best ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$y < [$box yMin] || $y >= [$box yMax]} {
+            continue
+        }
+        foreach centre $::strap_pairs {
+            if {$centre - $width / 2 < [$box xMin] || $centre + $width / 2 > [$box xMax]} {
+                continue
+            }
+            if {$best eq "" || abs($centre - $x) < abs($best - $x)} {
+                set best $centre
+            }
+        }
+    }
+    return $best
+}
+set ::strap_pairs [strap_centres]
+if {![llength $::strap_pairs]} {
+    utl::error FLW 936 "No M5 supply strap pair found for the SRAM column buffers."
+}
+
 set buffers {}
 dict for {lane pins} $columns {
     set x 0
@@ -122,6 +186,14 @@ dict for {lane pins} $columns {
     foreach pin $pins {
         $pin connect $net
     }
+    set width  [[$buffer getMaster] getWidth]
+    set centre [strap_place $x $y $width]
+    if {$centre eq ""} {
+        utl::error FLW 937 "No row at the SRAM column $lane's pins holds a strap pair."
+    }
+    utl::info FLW 938 [format "SRAM column %s buffer centred on the M5 strap pair at x %.3f um (pins' centre %.3f um)." \
+        $lane [expr {$centre / double($dbu)}] [expr {$x / double($dbu)}]]
+    set x [expr {$centre - $width / 2}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     dict set buffers $lane [list $buffer $x $y $arrival]
