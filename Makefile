@@ -175,6 +175,9 @@ engine-final: engine-route
 	        && test -f $(ENGINE_RESULTS)/6_1_fill.odb && echo "$$sum" > $(ENGINE_WORK)/eco.md5; \
 	fi
 	$(ENGINE) $(ENGINE_LOGS)/6_report.log $(ENGINE_RESULTS)/6_final.v $(ENGINE_RESULTS)/6_final.sdc
+	@# The flow copies the routing stage's constraints as 6_final.sdc; the
+	@# finish stage read the ECO's, which are the final ones.
+	cp $(ENGINE_RESULTS)/6_1_fill.sdc $(ENGINE_RESULTS)/6_final.sdc
 	$(call final_gds,$(ENGINE_RESULTS),$(ENGINE),$(SLICE_RESULTS)/6_final.gds)
 
 # ----------------------------------------------------------------------------

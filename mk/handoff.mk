@@ -85,16 +85,28 @@ handoff-view-acl_slice-%: handoff-view-link
 	cp $(HANDOFF_SLICE_RESULTS)/acl_slice_$*.lib $(HANDOFF_SLICE_RESULTS)/acl_slice_$*.latency $(HANDOFF)/acl_slice/
 	$(if $(filter typical,$*),cp $(HANDOFF_SLICE_RESULTS)/acl_slice.lef $(HANDOFF)/acl_slice/)
 
-handoff-view-acl_engine-%: handoff-view-link
-	@rm -f $(HANDOFF)/acl_engine/acl_engine_$*.lib $(HANDOFF)/acl_engine/acl_engine_$*.latency
-	@started=$$(date +%s); \
-	$(call handoff_session,$(ENGINE_CONFIG),$(HANDOFF_WORK)/acl_engine) \
-	    RUN_SCRIPT=$(CURDIR)/scripts/handoff_views.tcl CORNERS=$* RUN_LOG_NAME_STEM=views_$* \
-	    $(if $(filter typical,$*),VIEW_LEF=1) \
+# A first session reads the constraints as sign-off does, with the clock
+# ports' driver, and writes the reference registers that they pick; the view's
+# session counts its port delays from those.
+handoff_engine_session = $(call handoff_session,$(ENGINE_CONFIG),$(HANDOFF_WORK)/acl_engine) \
+	    RUN_SCRIPT=$(CURDIR)/scripts/handoff_views.tcl CORNERS=$(1) \
 	    HANDOFF_ODB=$(ENGINE_RESULTS)/6_final.odb \
-	    HANDOFF_SPEF=$(HANDOFF)/acl_engine/acl_engine_$(call handoff_extraction,$*).spef \
+	    HANDOFF_SPEF=$(HANDOFF)/acl_engine/acl_engine_$(call handoff_extraction,$(1)).spef \
 	    HANDOFF_OUT=$(HANDOFF)/acl_engine SLICE_VIEWS=$(SLICE_RESULTS) \
-	    'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(SLICE_RESULTS)/acl_slice_typical.lib' \
+	    'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(SLICE_RESULTS)/acl_slice_typical.lib'
+
+handoff-view-acl_engine-%: handoff-view-link
+	@rm -f $(HANDOFF)/acl_engine/acl_engine_$*.lib $(HANDOFF)/acl_engine/acl_engine_$*.latency \
+	    $(HANDOFF_WORK)/acl_engine/reference_$*.txt
+	@started=$$(date +%s); \
+	$(call handoff_engine_session,$*) RUN_LOG_NAME_STEM=reference_$* \
+	    HANDOFF_REFERENCE_OUT=$(HANDOFF_WORK)/acl_engine/reference_$*.txt \
+	    > $(HANDOFF_WORK)/acl_engine/reference_$*.log 2>&1; \
+	grep -q '^HANDOFF REFERENCE DONE' $(HANDOFF_WORK)/acl_engine/reference_$*.log || { \
+	    grep 'HANDOFF VIEWS ERROR\|^\[ERROR\|^Error' $(HANDOFF_WORK)/acl_engine/reference_$*.log; \
+	    echo "engine reference registers $* failed, see $(HANDOFF_WORK)/acl_engine/reference_$*.log"; exit 1; }; \
+	$(call handoff_engine_session,$*) RUN_LOG_NAME_STEM=views_$* $(if $(filter typical,$*),VIEW_LEF=1) \
+	    HANDOFF_REFERENCE=$(HANDOFF_WORK)/acl_engine/reference_$*.txt \
 	    $(HANDOFF_VIEW_ARGS) > $(HANDOFF_WORK)/acl_engine/views_$*.log 2>&1; \
 	grep -q '^HANDOFF VIEWS DONE' $(HANDOFF_WORK)/acl_engine/views_$*.log || { \
 	    grep 'HANDOFF VIEWS ERROR\|^\[ERROR\|^Error' $(HANDOFF_WORK)/acl_engine/views_$*.log; \

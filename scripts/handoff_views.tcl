@@ -62,6 +62,61 @@ foreach line [split $annotation \n] {
 if {$unannotated} { stop "$unannotated loaded nets have no parasitics in $::env(HANDOFF_SPEF)" }
 
 # ----------------------------------------------------------------------------
+# Reference registers
+# ----------------------------------------------------------------------------
+# The port delays count from the register nearest the mean clock arrival,
+# which the constraints pick while they are read. Without the clock ports'
+# driver the arrivals shift by some tenths of a ps unevenly, and among the
+# many registers within that of the mean another one can come nearest
+# (route_engine_08's pclk: g_stage[0].value[10] here, apb_prdata[6] in
+# sign-off). A session of its own (HANDOFF_REFERENCE_OUT) therefore reads the
+# constraints as sign-off does, driver included, and writes its picks; the
+# view's session then counts its port delays from those registers.
+if {[info exists ::env(HANDOFF_REFERENCE_OUT)]} {
+    set ::clock_tree_built 1
+    read_sdc $::env(FLOW_SDC)
+    if {![array exists ::clock_arrival::chosen] || ![array size ::clock_arrival::chosen]} {
+        stop "the constraints picked no reference register"
+    }
+    set picks [open $::env(HANDOFF_REFERENCE_OUT) w]
+    foreach key [lsort [array names ::clock_arrival::chosen]] {
+        set clock [lindex [split $key ,] 0]
+        set pin [get_full_name $::clock_arrival::chosen($key)]
+        puts $picks "$clock $pin"
+        utl::info FLW 972 "$clock at $corner: the constraints with the clock driver pick $pin."
+    }
+    close $picks
+    puts "HANDOFF REFERENCE DONE: $design $corner"
+    exit 0
+}
+
+set ::handoff_reference {}
+if {[info exists ::env(HANDOFF_REFERENCE)]} {
+    if {![file readable $::env(HANDOFF_REFERENCE)]} { stop "missing file $::env(HANDOFF_REFERENCE)" }
+    set picks [open $::env(HANDOFF_REFERENCE)]
+    while {[gets $picks line] >= 0} {
+        if {[llength $line] != 2} { stop "$::env(HANDOFF_REFERENCE): unparsed line '$line'" }
+        lassign $line clock name
+        if {[dict exists $::handoff_reference $clock]} { stop "$::env(HANDOFF_REFERENCE) picks two registers for $clock" }
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} { stop "$::env(HANDOFF_REFERENCE) names $name, which is no pin here" }
+        dict set ::handoff_reference $clock $pin
+    }
+    close $picks
+    if {![dict size $::handoff_reference]} { stop "$::env(HANDOFF_REFERENCE) picks no register" }
+}
+
+# A port delay of a picked clock counts from the picked register.
+proc picked_delay {command args} {
+    set at [lsearch -exact $args -reference_pin]
+    set clock [lindex $args [expr {[lsearch -exact $args -clock] + 1}]]
+    if {$at >= 0 && [dict exists $::handoff_reference $clock]} {
+        lset args [expr {$at + 1}] [dict get $::handoff_reference $clock]
+    }
+    $command {*}$args
+}
+
+# ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
 # The engine's constraints give every input a driving cell, its clock ports
@@ -90,12 +145,24 @@ if {!$keep_driver} {
     }
 }
 
+if {[dict size $::handoff_reference]} {
+    rename set_input_delay  unpicked_input_delay
+    rename set_output_delay unpicked_output_delay
+    proc set_input_delay  {args} { picked_delay unpicked_input_delay {*}$args }
+    proc set_output_delay {args} { picked_delay unpicked_output_delay {*}$args }
+}
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
 if {!$keep_driver} {
     rename set_driving_cell ""
     rename constrained_driving_cell set_driving_cell
+}
+if {[dict size $::handoff_reference]} {
+    rename set_input_delay  ""
+    rename set_output_delay ""
+    rename unpicked_input_delay  set_input_delay
+    rename unpicked_output_delay set_output_delay
 }
 set_propagated_clock [all_clocks]
 
@@ -129,9 +196,13 @@ set latency [open $out/${design}_$corner.latency w]
 puts $latency [format "%-6s %10s %10s %10s  %s" clock mean_ps early_ps late_ps reference]
 foreach clock [all_clocks] {
     set name [get_name $clock]
-    set words [at_mean_arrival $name]
-    if {[llength $words] != 4} { stop "$name reaches no register" }
-    set pin [lindex $words 3]
+    if {[dict exists $::handoff_reference $name]} {
+        set pin [dict get $::handoff_reference $name]
+    } else {
+        set words [at_mean_arrival $name]
+        if {[llength $words] != 4} { stop "$name reaches no register" }
+        set pin [lindex $words 3]
+    }
     set mean [mean_clock_arrival $name]
     set early [get_property $pin arrival_min_rise]
     set late  [get_property $pin arrival_max_rise]
