@@ -8,6 +8,9 @@ cd "$(dirname "$0")/.."
 out=build/signoff-run
 mkdir -p "$out"
 jobs=${SIGNOFF_JOBS:-8}
+# Extra flags of both sign-off runs, for example --record to renew
+# runs/signoff.csv from this run's figures.
+flags=${SIGNOFF_FLAGS:-}
 
 # Each step's verdict line also goes to a list, since the slice's sign-off
 # runs beside the engine's flow in a process of its own.
@@ -33,7 +36,8 @@ step() {
 verdict() {
     local log=$1
     shift
-    signoff run "$@" > "$log" 2>&1
+    # shellcheck disable=SC2086
+    signoff run "$@" $flags > "$log" 2>&1
     cat "$log"
     tail -n 1 "$log" | grep -q '^SIGNOFF PASS'
 }

@@ -62,7 +62,7 @@ contain), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, OpenROAD, OpenSTA, Veril
 | Command | What it does |
 |---|---|
 | `make ci` | the test command (17 minutes on a clean clone with 8 threads beside other runs): bench, mutants and coverage of both levels, the four-state reset simulation, the slice through placement with its floorplan and placement checks and their planted faults, and early sign-off of the placed slice and of the engine's netlist |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the project's own checks: floorplan checks, scan flush and the planted faults of both, IR maps, flat timing, four-state reset simulation |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the project's own checks: floorplan checks, scan flush and the planted faults of both, IR maps, flat timing, four-state reset simulation, hand-off views and their read-back; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from its sign-off runs |
 | `make slice-final`, `make slice-views` | the slice to GDS, then its timing views (one corner a session) and abstract |
 | `make engine-final` | the engine to GDS on the slice's views, with the timing ECO stage on the routed database (`engine_route_eco.tcl`) before the finish stage |
 | `make checks-slice`, `make checks-engine`, `make checks-negative` | the project's floorplan, utilization, keep-out, channel, pin-side, orientation and SLVT checks, and their planted faults |
