@@ -133,6 +133,74 @@ proc leaf_walk {members {here {0 0}} {limit 0}} {
     return $order
 }
 
+# A chain walked out from both of its ports at once. The two walks take a
+# leaf in turn, the one that is further from its share first, each the
+# nearest leaf to where it stands (under its own clock gate first), and meet
+# in the middle of the chain. Walked one after the other, the first walk took
+# every flip-flop near both ports when they stood close together: chain 17
+# of the engine, whose ports are 76 um apart, then ended 443 um from its
+# output, and the port missed its budget by 116 ps after global routing.
+# Returns the walk from the input's side and the one from the output's side.
+proc paired_walk {members ins outs parts} {
+    set leaves {}
+    foreach flop $members {
+        set net [[[lindex $flop 2] findITerm CLK] getNet]
+        set gate [clock_gate $net]
+        dict lappend leaves [list $gate [$net getName]] $flop
+    }
+    set here  [list $ins $outs]
+    set gates [list "" ""]
+    set walks [list {} {}]
+    while {[dict size $leaves]} {
+        set shares [lmap walk $walks part $parts {expr {$part - [llength $walk]}}]
+        if {[lindex $shares 0] <= 0 && [lindex $shares 1] <= 0} {
+            break
+        }
+        set side [expr {[lindex $shares 1] > [lindex $shares 0] ? 1 : 0}]
+        set at [lindex $here $side]
+        set same [lsearch -all -inline -exact -index 0 [dict keys $leaves] [lindex $gates $side]]
+        set pending [expr {[llength $same] ? $same : [dict keys $leaves]}]
+        set best ""
+        set best_distance ""
+        foreach key $pending {
+            foreach flop [dict get $leaves $key] {
+                set distance [expr {abs([lindex $flop 0] - [lindex $at 0]) + abs([lindex $flop 1] - [lindex $at 1])}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $key
+                    set best_distance $distance
+                }
+            }
+        }
+        set rest [dict get $leaves $best]
+        dict unset leaves $best
+        lset gates $side [lindex $best 0]
+        set walk [lindex $walks $side]
+        while {[llength $rest] && [llength $walk] < [lindex $parts $side]} {
+            set index 0
+            set nearest ""
+            set position 0
+            foreach flop $rest {
+                set distance [expr {abs([lindex $flop 0] - [lindex $at 0]) + abs([lindex $flop 1] - [lindex $at 1])}]
+                if {$nearest eq "" || $distance < $nearest} {
+                    set nearest $distance
+                    set position $index
+                }
+                incr index
+            }
+            set flop [lindex $rest $position]
+            set rest [lreplace $rest $position $position]
+            lappend walk [lindex $flop 2]
+            set at [lrange $flop 0 1]
+        }
+        if {[llength $rest]} {
+            dict set leaves $best $rest
+        }
+        lset walks $side $walk
+        lset here $side $at
+    }
+    return $walks
+}
+
 # The clock gate above a clock net, or the clock port's net.
 proc clock_gate {net} {
     while {1} {
@@ -167,18 +235,18 @@ dict for {port members} $flops {
         set order {}
         foreach chain [dict get $chains $port] {
             set size [expr {min($length, [llength $members])}]
-            set walk {}
-            foreach end [list scan_in scan_out] part [list [expr {($size + 1) / 2}] [expr {$size / 2}]] {
-                set box  [[lindex [[$block findBTerm "$end\[$chain\]"] getBPins] 0] getBBox]
-                set half [leaf_walk $members [list [$box xMin] [$box yMin]] $part]
-                set taken {}
-                foreach inst $half {
-                    dict set taken $inst 1
-                }
-                set members [lmap flop $members {expr {[dict exists $taken [lindex $flop 2]] ? [continue] : $flop}}]
-                lappend walk {*}[expr {$end eq "scan_in" ? $half : [lreverse $half]}]
+            set ends {}
+            foreach end {scan_in scan_out} {
+                set box [[lindex [[$block findBTerm "$end\[$chain\]"] getBPins] 0] getBBox]
+                lappend ends [list [$box xMin] [$box yMin]]
             }
-            lappend order {*}$walk
+            lassign [paired_walk $members {*}$ends [list [expr {($size + 1) / 2}] [expr {$size / 2}]]] from_in from_out
+            set taken {}
+            foreach inst [concat $from_in $from_out] {
+                dict set taken $inst 1
+            }
+            set members [lmap flop $members {expr {[dict exists $taken [lindex $flop 2]] ? [continue] : $flop}}]
+            lappend order {*}$from_in {*}[lreverse $from_out]
         }
     } elseif {$by_leaf} {
         set order [leaf_walk $members]
@@ -235,6 +303,13 @@ dict for {port members} $flops {
             odb::dbNet_destroy $tie_net
         }
 
-        utl::info FLW 923 "Scan chain $chain on $port: [llength $walk] flip-flops."
+        set reach {}
+        foreach end [list $scan_in $scan_out] inst [list [lindex $walk 0] [lindex $walk end]] {
+            set box [[lindex [$end getBPins] 0] getBBox]
+            lassign [$inst getLocation] x y
+            lappend reach [expr {(abs($x - [$box xMin]) + abs($y - [$box yMin])) / double($::scan_dbu)}]
+        }
+        utl::info FLW 923 [format "Scan chain %s on %s: %d flip-flops, the first %.1f um from scan_in, the last %.1f um from scan_out." \
+            $chain $port [llength $walk] {*}$reach]
     }
 }
