@@ -303,13 +303,22 @@ dict for {port members} $flops {
             odb::dbNet_destroy $tie_net
         }
 
+        # The reach of the chain's ends to its ports, once the ports have pins.
         set reach {}
         foreach end [list $scan_in $scan_out] inst [list [lindex $walk 0] [lindex $walk end]] {
-            set box [[lindex [$end getBPins] 0] getBBox]
+            set pins [$end getBPins]
+            if {![llength $pins]} {
+                continue
+            }
+            set box [[lindex $pins 0] getBBox]
             lassign [$inst getLocation] x y
             lappend reach [expr {(abs($x - [$box xMin]) + abs($y - [$box yMin])) / double($::scan_dbu)}]
         }
-        utl::info FLW 923 [format "Scan chain %s on %s: %d flip-flops, the first %.1f um from scan_in, the last %.1f um from scan_out." \
-            $chain $port [llength $walk] {*}$reach]
+        if {[llength $reach] == 2} {
+            utl::info FLW 923 [format "Scan chain %s on %s: %d flip-flops, the first %.1f um from scan_in, the last %.1f um from scan_out." \
+                $chain $port [llength $walk] {*}$reach]
+        } else {
+            utl::info FLW 923 "Scan chain $chain on $port: [llength $walk] flip-flops (ports not placed yet)."
+        }
     }
 }
