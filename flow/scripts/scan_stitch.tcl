@@ -85,50 +85,73 @@ proc strip_walk {strip} {
 # next leaf is the nearest one under the same clock gate, or the nearest of
 # all once that gate's leaves are done, so that few links cross and none is
 # long.
-proc leaf_walk {members {here {0 0}} {limit 0}} {
+
+# The flip-flops by clock leaf, each leaf keyed by its clock gate and net.
+proc leaves_of {members} {
     set leaves {}
     foreach flop $members {
         set net [[[lindex $flop 2] findITerm CLK] getNet]
-        set gate [clock_gate $net]
-        dict lappend leaves [list $gate [$net getName]] $flop
+        dict lappend leaves [list [clock_gate $net] [$net getName]] $flop
     }
+    return $leaves
+}
 
+# The key of the leaf with the flip-flop nearest to 'at', among the leaves
+# under 'gate' while any is left, else among all.
+proc next_leaf {leaves gate at} {
+    set same [lsearch -all -inline -exact -index 0 [dict keys $leaves] $gate]
+    set pending [expr {[llength $same] ? $same : [dict keys $leaves]}]
+    set best ""
+    set best_distance ""
+    foreach key $pending {
+        foreach flop [dict get $leaves $key] {
+            set distance [expr {abs([lindex $flop 0] - [lindex $at 0]) + abs([lindex $flop 1] - [lindex $at 1])}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $key
+                set best_distance $distance
+            }
+        }
+    }
+    return $best
+}
+
+# Walks a leaf's flip-flops from 'at', each time to the nearest, until the
+# leaf is done or 'room' flip-flops are taken (0: no bound). Returns the
+# walk, the flip-flops left and where the walk stopped.
+proc walk_leaf {rest at room} {
+    set walk {}
+    while {[llength $rest] && ($room == 0 || [llength $walk] < $room)} {
+        set index 0
+        set nearest ""
+        set position 0
+        foreach flop $rest {
+            set distance [expr {abs([lindex $flop 0] - [lindex $at 0]) + abs([lindex $flop 1] - [lindex $at 1])}]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+                set position $index
+            }
+            incr index
+        }
+        set flop [lindex $rest $position]
+        set rest [lreplace $rest $position $position]
+        lappend walk [lindex $flop 2]
+        set at [lrange $flop 0 1]
+    }
+    return [list $walk $rest $at]
+}
+
+proc leaf_walk {members {here {0 0}} {limit 0}} {
+    set leaves [leaves_of $members]
     set order {}
     set gate ""
     while {[dict size $leaves] && ($limit == 0 || [llength $order] < $limit)} {
-        set same [lsearch -all -inline -exact -index 0 [dict keys $leaves] $gate]
-        set pending [expr {[llength $same] ? $same : [dict keys $leaves]}]
-        set best ""
-        set best_distance ""
-        foreach key $pending {
-            foreach flop [dict get $leaves $key] {
-                set distance [expr {abs([lindex $flop 0] - [lindex $here 0]) + abs([lindex $flop 1] - [lindex $here 1])}]
-                if {$best eq "" || $distance < $best_distance} {
-                    set best $key
-                    set best_distance $distance
-                }
-            }
-        }
+        set best [next_leaf $leaves $gate $here]
         set rest [dict get $leaves $best]
         dict unset leaves $best
         set gate [lindex $best 0]
-        while {[llength $rest] && ($limit == 0 || [llength $order] < $limit)} {
-            set index 0
-            set nearest ""
-            set position 0
-            foreach flop $rest {
-                set distance [expr {abs([lindex $flop 0] - [lindex $here 0]) + abs([lindex $flop 1] - [lindex $here 1])}]
-                if {$nearest eq "" || $distance < $nearest} {
-                    set nearest $distance
-                    set position $index
-                }
-                incr index
-            }
-            set flop [lindex $rest $position]
-            set rest [lreplace $rest $position $position]
-            lappend order [lindex $flop 2]
-            set here [lrange $flop 0 1]
-        }
+        set room [expr {$limit == 0 ? 0 : $limit - [llength $order]}]
+        lassign [walk_leaf $rest $here $room] walk - here
+        lappend order {*}$walk
     }
     return $order
 }
@@ -142,12 +165,7 @@ proc leaf_walk {members {here {0 0}} {limit 0}} {
 # output, and the port missed its budget by 116 ps after global routing.
 # Returns the walk from the input's side and the one from the output's side.
 proc paired_walk {members ins outs parts} {
-    set leaves {}
-    foreach flop $members {
-        set net [[[lindex $flop 2] findITerm CLK] getNet]
-        set gate [clock_gate $net]
-        dict lappend leaves [list $gate [$net getName]] $flop
-    }
+    set leaves [leaves_of $members]
     set here  [list $ins $outs]
     set gates [list "" ""]
     set walks [list {} {}]
@@ -157,45 +175,15 @@ proc paired_walk {members ins outs parts} {
             break
         }
         set side [expr {[lindex $shares 1] > [lindex $shares 0] ? 1 : 0}]
-        set at [lindex $here $side]
-        set same [lsearch -all -inline -exact -index 0 [dict keys $leaves] [lindex $gates $side]]
-        set pending [expr {[llength $same] ? $same : [dict keys $leaves]}]
-        set best ""
-        set best_distance ""
-        foreach key $pending {
-            foreach flop [dict get $leaves $key] {
-                set distance [expr {abs([lindex $flop 0] - [lindex $at 0]) + abs([lindex $flop 1] - [lindex $at 1])}]
-                if {$best eq "" || $distance < $best_distance} {
-                    set best $key
-                    set best_distance $distance
-                }
-            }
-        }
+        set best [next_leaf $leaves [lindex $gates $side] [lindex $here $side]]
         set rest [dict get $leaves $best]
         dict unset leaves $best
         lset gates $side [lindex $best 0]
-        set walk [lindex $walks $side]
-        while {[llength $rest] && [llength $walk] < [lindex $parts $side]} {
-            set index 0
-            set nearest ""
-            set position 0
-            foreach flop $rest {
-                set distance [expr {abs([lindex $flop 0] - [lindex $at 0]) + abs([lindex $flop 1] - [lindex $at 1])}]
-                if {$nearest eq "" || $distance < $nearest} {
-                    set nearest $distance
-                    set position $index
-                }
-                incr index
-            }
-            set flop [lindex $rest $position]
-            set rest [lreplace $rest $position $position]
-            lappend walk [lindex $flop 2]
-            set at [lrange $flop 0 1]
-        }
+        lassign [walk_leaf $rest [lindex $here $side] [lindex $shares $side]] walk rest at
         if {[llength $rest]} {
             dict set leaves $best $rest
         }
-        lset walks $side $walk
+        lset walks $side [concat [lindex $walks $side] $walk]
         lset here $side $at
     }
     return $walks
