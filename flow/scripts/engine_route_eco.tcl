@@ -156,10 +156,46 @@ eco_slacks "after repair (extracted parasitics, changed nets estimated)"
 # ----------------------------------------------------------------------------
 # Routing of the changed nets
 # ----------------------------------------------------------------------------
+# Detailed routing can stop with DRT-1231 on a pin of an unchanged cell beside
+# a new one, whose old wire leaves the pin no access point (route_engine_10:
+# the SE pin of u_tag_relay/relay_data[22] beside a hold buffer). That pin's
+# net then loses its wire as well, is routed globally again, and detailed
+# routing starts over; the same pin failing twice stops the stage.
+proc eco_detailed_route {route_args} {
+    set block [ord::get_db_block]
+    set failed {}
+    while 1 {
+        set ::eco_route_output ""
+        if {![catch {tee -variable ::eco_route_output [list detailed_route {*}$route_args]} message]} {
+            return
+        }
+        if {![regexp {Pin (\S+) does not have access point} $::eco_route_output -> name]} {
+            utl::error FLW 976 "Route ECO: detailed routing stopped: $message"
+        }
+        if {$name in $failed} {
+            utl::error FLW 977 "Route ECO: $name had no access point again after its net lost its wire."
+        }
+        lappend failed $name
+        set cut  [string last / $name]
+        set inst [$block findInst [string range $name 0 [expr {$cut - 1}]]]
+        set pin  [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$cut + 1}] end]]}]
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+            utl::error FLW 978 "Route ECO: the pin $name that detailed routing named is not in the design."
+        }
+        set net [$pin getNet]
+        global_route -start_incremental
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        global_route -end_incremental
+        utl::warn FLW 979 "Route ECO: $name had no access point; its net [$net getName] is routed again and detailed routing starts over."
+    }
+}
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
+eco_detailed_route $route_args
 if {[repair_antennas]} {
-    detailed_route {*}$route_args
+    eco_detailed_route $route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 if {![design_is_routed]} {
