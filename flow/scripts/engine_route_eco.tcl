@@ -156,11 +156,14 @@ eco_slacks "after repair (extracted parasitics, changed nets estimated)"
 # ----------------------------------------------------------------------------
 # Routing of the changed nets
 # ----------------------------------------------------------------------------
-# Detailed routing can stop with DRT-1231 on a pin of an unchanged cell beside
-# a new one, whose old wire leaves the pin no access point (route_engine_10:
-# the SE pin of u_tag_relay/relay_data[22] beside a hold buffer). That pin's
-# net then loses its wire as well, is routed globally again, and detailed
-# routing starts over; the same pin failing twice stops the stage.
+# Detailed routing can stop with DRT-1231, a pin without access point, on an
+# unchanged cell whose net kept its wire (route_engine_10: the SE pin of
+# u_tag_relay/relay_data[22]). That pin's net then loses its wire as well, is
+# routed globally again, and detailed routing starts over; the same pin
+# failing twice stops the stage. The new run then routed every net, not only
+# the changed ones (route_engine_10: 11,241 violations after its first pass,
+# as many as the routing stage's own), as if the stopped run had taken the
+# design's detailed routing with it.
 proc eco_detailed_route {route_args} {
     set block [ord::get_db_block]
     set failed {}

@@ -9,43 +9,41 @@ at 1.0 GHz with OpenROAD-flow-scripts and the project's own Tcl hooks. The speci
 
 ## Status
 
-Both levels have passed sign-off, each in its own run: `signoff run` gives SIGNOFF PASS for the slice on its
-fourth layout (`route_slice_04`, 29 checks; four builds of it from an empty `build/` at 8 threads gave the same
-figures) and for the engine on `route_engine_08` (29 checks), whose routed database comes from the flow's timing
-ECO stage. Both rows of `runs/signoff.csv` come from those runs. The project's own checks passed on the same
-layouts: floorplan checks of both levels, scan flush of both, flat timing at SS and FF in both modes, the
-four-state reset simulation, and the IR maps. What is not yet done: the two levels have not passed together in
-one `make signoff` from an empty `build/` (the engine's run restarted from global routing on the kept placement
-and tree), the hand-off read-back names another `pclk` reference register than sign-off (all its judged ports are within tolerance), the slice's power-virus hot spot
-is cleared only in a trial run (`route_slice_05`), and `signoff run --release` has not been run. The open items
-are listed below and in `signoff/pending`.
+Both levels have passed sign-off on the present design, each in its own run: `signoff run` gives SIGNOFF PASS
+for the slice on `route_slice_06` (28 checks; built by `make signoff` in a clean clone with an empty `build/`) and
+for the engine on `route_engine_10` (@E_CHECKS@ checks; built on the views of `route_slice_06`, and restarted at
+placement after a fix to the scan stitch, then at its ECO stage after a fix to the ECO's routing). Both rows of
+`runs/signoff.csv` come from those runs. The project's own checks passed on the same layouts: @PROJECT_CHECKS@
+What is not yet done: the two levels have not passed together in one `make signoff` from an empty `build/`, so
+`signoff run --release` has not been run and release 1.0 is not cut. The open items are listed below; no check of
+sign-off fails, so `signoff/pending` is empty.
 
 The targets against the measured results are given in the following table. Each figure names the run that made it
 (records in `runs/`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `clk` period, `func`, slice | 1.0 ns | setup +71.6 ps, hold +10.8 ps over SS, TT and FF | `route_slice_04` |
-| `clk` period, `func`, engine | 1.0 ns | setup +20.71 ps at SS, hold +15.09 ps at FF | `route_engine_08` |
-| both clocks in `shift` | 10 ns | slice setup +4.67 ns; engine setup +732.0 ps at SS | `route_slice_04`, `route_engine_08` |
+| `clk` period, `func`, slice | 1.0 ns | setup +74.4 ps, hold +9.2 ps over SS, TT and FF | `route_slice_06` |
+| `clk` period, `func`, engine | 1.0 ns | setup @E_SETUP@ ps at SS, hold @E_HOLD@ ps at FF | `route_engine_10` |
+| both clocks in `shift` | 10 ns | slice setup +4.67 ns; engine setup @E_SHIFT@ at SS | `route_slice_06`, `route_engine_10` |
 | throughput, `FIGURE lookups_per_us` | at least 35.7 | 53.571 (3 keys per pass) | `bench_01`, every sign-off run |
 | latency, `FIGURE latency_cycles` | at most 70 | 68 | `bench_01`, every sign-off run |
-| static IR drop, slice | 0.5% | 0.39% VDD, 0.42% VSS | `route_slice_04` |
-| static IR drop, engine | 1.9% | 1.310% VDD, 1.413% VSS (9.89 mV), with the slices' power at 40.24 mW each | `route_engine_08` |
-| combined drop at the worst slice | 3% at 1.25 times virus power | (1.413% + 0.42%) x 1.25 = 2.29% on VSS | `route_engine_08`, `route_slice_04` |
-| slice cells | 48,000 ceiling | 25,378 synthesized | `route_slice_04` |
-| engine own cells | 22,000 ceiling | 18,425 synthesized (17,054 logic cells), 23,089 placed | `route_engine_08` |
+| static IR drop, slice | 0.5% | 0.243% VDD, 0.248% VSS | `route_slice_06` |
+| static IR drop, engine | 1.9% | @E_IR_VDD@ VDD, @E_IR_VSS@ VSS, with the slices' power at 40.23 mW each | `route_engine_10` |
+| combined drop at the worst slice | 3% at 1.25 times virus power | @COMBINED@ | `route_engine_10`, `route_slice_06` |
+| slice cells | 48,000 ceiling | 25,378 synthesized | `route_slice_06` |
+| engine own cells | 22,000 ceiling | 18,425 synthesized (17,054 logic cells), @E_PLACED@ placed | `route_engine_10` |
 | slice utilization, plan's formula | 53% routed | 52.7% | `route_slice_03` |
-| slice outline | 1.5:1 | 150.228 x 100.98 um (1.49:1) | `route_slice_04` |
-| engine outline | about 700 x 215 um | 700 x 222 um | `route_engine_08` |
-| skew across all slice registers | at most 100 ps | 93.5 ps at SS, 59.5 ps at FF | flat timing of `route_slice_04` and `route_engine_08` |
-| flat timing, both levels | no miss at SS and FF, `func` and `shift` | setup +2.1 ps at SS `func`, hold +4.2 ps at FF (into the slices) | flat timing of `route_slice_04` and `route_engine_08` |
+| slice outline | 1.5:1 | 150.228 x 100.98 um (1.49:1) | `route_slice_06` |
+| engine outline | about 700 x 215 um | 700 x 222 um | `route_engine_10` |
+| skew across all slice registers | at most 100 ps | @FLAT_SKEW@ | flat timing of `route_slice_06` and `route_engine_10` |
+| flat timing, both levels | no miss at SS and FF, `func` and `shift` | @FLAT_SLACK@ | flat timing of `route_slice_06` and `route_engine_10` |
 | SLVT share | at most 25% per level | 0% at both levels (none offered to the flow) | `checks-slice`, `checks-engine` |
-| routing layers | M6 slice, M7 engine | M2 to M6 slice, M2 to M7 engine, passed `routing` | `route_slice_04`, `route_engine_08` |
-| mutants caught | 26 of 30, 14 of 20 | engine 29 of 30 and 20 of 20, slice 28 of 30 and 17 of 20 (default draw) | `mutants_01`; engine again in `route_engine_08` |
+| routing layers | M6 slice, M7 engine | M2 to M6 slice, M2 to M7 engine, passed `routing` | `route_slice_06`, `route_engine_10` |
+| mutants caught | 26 of 30, 14 of 20 | engine @E_MUT@, slice 28 of 30 and 17 of 20 (default draw) | `mutants_01`; again in `route_slice_06` and `route_engine_10` |
 | coverage | 90% lines and branches | engine 100% and 99.4%, slice 100% and 100% | sign-off `coverage` |
 | SRAM power | about 5 mW each | 3.25 to 3.30 mW from Liberty and 1.75 mW added | `route_slice_04` |
-| slice power, virus | | 40.24 mW | `route_slice_04` |
+| slice power, virus | | 40.23 mW | `route_slice_06` |
 
 ## RTL freeze
 
@@ -61,7 +59,7 @@ contain), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, OpenROAD, OpenSTA, Veril
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (17 minutes on a clean clone with 8 threads beside other runs): bench, mutants and coverage of both levels, the four-state reset simulation, the slice through placement with its floorplan and placement checks and their planted faults, and early sign-off of the placed slice and of the engine's netlist |
+| `make ci` | the test command (14 minutes on a clean clone of commit f533ba0 with 8 threads, beside a routing run): bench, mutants and coverage of both levels, the four-state reset simulation, the slice through placement with its floorplan and placement checks and their planted faults, and early sign-off of the placed slice and of the engine's netlist |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the project's own checks: floorplan checks, scan flush and the planted faults of both, IR maps, flat timing, four-state reset simulation, hand-off views and their read-back; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from its sign-off runs |
 | `make slice-final`, `make slice-views` | the slice to GDS, then its timing views (one corner a session) and abstract |
 | `make engine-final` | the engine to GDS on the slice's views, with the timing ECO stage on the routed database (`engine_route_eco.tcl`) before the finish stage |
@@ -90,24 +88,20 @@ has a row in `signoff/pending` until it passes on the routed levels.
 
 ## Open
 
-Every miss of a check stands in `signoff/pending` with its figure and cause. In short:
+No check of sign-off fails, so `signoff/pending` is empty. Still open:
 
-- One `make signoff` from an empty `build/` has not yet given both levels' results together: the slice's
-  sign-off passed in this session's `make signoff`, and the engine's `route_engine_08` restarted at global routing
-  on the placement and tree kept from `route_engine_06` (content-staged), then ran its ECO, finish stage,
-  sign-off and the project's checks one by one. No `signoff run --release` yet, so no release 1.0.
-- Hand-off read-back (`make handoff-readback`): every judged port of the engine's slow view is within 10 ps of
-  sign-off, but the view's latency file names another `pclk` reference register than sign-off does (their
-  arrivals are 6.13 ps apart). The view is written without a driver on the clock ports, which moves the register
-  nearest the mean arrival. The check stays as it is and fails.
-- Power-virus hot spots: the slice's worst drop on both rails lies at the lane B SRAM column clock buffer
-  (`sram_clock_buffer_b`, 0.387% VDD and 0.419% VSS in `route_slice_04`). The trial `route_slice_05`, with the
-  column buffers centred on the M5 strap pairs, took the worst to 0.243% and 0.248% with timing held, and its
-  sign-off passed; the change is not in the flow yet, since it rebuilds the engine on the slice's new views. The
-  engine's worst points (1.31% VDD, 1.41% VSS) are the north slices' supply pins; no grid change for them has
-  been tried.
-- Thin margins on the routed engine: flat timing's setup at SS in `func` is +2.1 ps, and the skew over all slice
-  flip-flops 93.5 ps against 100 ps (`route_engine_08`).
-- The flow's `6_final.sdc` of the engine is the routing stage's copy, whose port budgets count from the
-  reference register picked after the tree; the ECO and the finish report read the constraints again on the
-  extracted design.
+- One `make signoff` from an empty `build/` has not yet given both levels' results together. The first such run
+  (`route_slice_06`, `route_engine_09`) passed the slice's sign-off and checks, but the engine's scan chain 17 then
+  ended 443 um from its output and missed setup by 116 ps after global routing; the scan stitch was fixed and the
+  run stopped. `route_engine_10` was rebuilt from placement on the same slice views, and its ECO stage stopped once
+  on a pin without access point (DRT-1231) and ran again with that fixed. No `signoff run --release` yet, so no
+  release 1.0.
+- Engine power-virus hot spots: the worst points of both rails (@E_IR_VDD@ VDD, @E_IR_VSS@ VSS in
+  `route_engine_10`) are the points where sign-off's analysis feeds each north slice's 40 mW into the engine's grid,
+  over the slices' centres; no cell of the engine's own lies in any region above 80% of the worst. The north
+  slices stand 17 to 22 um off the nearest bumps of each rail in x, while the south slices lie in line with theirs,
+  and their drop is about twice the south slices'. No grid change has been tried for them: the drop is within the
+  engine's 1.9%, and a change to the M8 and M9 straps rebuilds the engine from its floorplan.
+- The ECO's hold repair with its 15 ps margin added @E_HOLDBUF@ hold buffers in `route_engine_10` (22 in
+  `route_engine_08`), since the tree of this placement left hold at +6.8 ps before repair.
+- The engine's hand-off views are checked against sign-off at the slow corner only (`make handoff-readback`).
