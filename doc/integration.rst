@@ -162,15 +162,20 @@ The drops measured so far are given in the following table.
 ================= ======= ================================= ================== ================== ======================
 Level             Share   Power in the analysis             VDD                VSS                Run
 ================= ======= ================================= ================== ================== ======================
-slice             0.5%    40.2 mW, SRAMs with 1.75 mW added 0.39% (2.71 mV)    0.42% (2.94 mV)    route_slice_04
+slice             0.5%    40.2 mW, SRAMs with 1.75 mW added 0.243% (1.70 mV)  0.248% (1.74 mV)  route_slice_06
+slice, before     0.5%    40.2 mW, SRAMs with 1.75 mW added 0.39% (2.71 mV)    0.42% (2.94 mV)    route_slice_04
 engine            1.9%    327.45 mW, slices at 40.24 mW     1.310% (9.17 mV)   1.413% (9.89 mV)   route_engine_08
 engine, old grid  1.9%    341 mW, slices included           3.06%              3.21%              route_engine_01
 ================= ======= ================================= ================== ================== ======================
 
-The slice's figures come from its sign-off on the layout of run route_slice_04, with 1.75 mW added to each SRAM. The
-worst point on both rails is the clock buffer of the lane B SRAM column (``sram_clock_buffer_b``, at x 113.2 um, with
-y 50.8 um on VDD and 50.5 um on VSS). The layout of run route_slice_03 with 2.2 mW added drew 42.0 mW and dropped the
-same 0.39% and 0.42%, so the SRAMs' own current does not set the slice's drop.
+The slice's figures come from its sign-off on the layout of run route_slice_06, with 1.75 mW added to each SRAM.
+In run route_slice_04 the worst point on both rails was the clock buffer of the lane B SRAM column
+(``sram_clock_buffer_b``, at x 113.2 um, with y 50.8 um on VDD and 50.5 um on VSS), at the end of a row beside the
+macro's halo, where the rails are fed from one side. The flow now centres each column buffer on the nearest pair of
+M5 supply straps, found by query (``sram_clock_tap.tcl``, ``FLW-0938``), and in run route_slice_06 the worst point
+is a cluster of read-clock leaf buffers beside the comparator ``u_cmp_a1`` at x 48.1 um, y 74.0 um, with the 99th
+percentile unchanged at 0.117%. The layout of run route_slice_03 with 2.2 mW added drew 42.0 mW and dropped the
+same 0.39% and 0.42% as route_slice_04, so the SRAMs' own current does not set the slice's drop.
 
 The sign-off of run route_engine_08 counted each slice at the 40.24 mW of its own run and gave the engine 327.45 mW.
 Its worst point on both rails lies over slice 7 (``u_slice7``, at x 597.35 um, with y 169.77 um on VDD and 169.38 um
@@ -181,12 +186,13 @@ and its worst points were at the middle of the north slices. The present grid ha
 2.7 um.
 
 The drops of the two levels add at the worst slice. On VSS, the worse rail, the engine's 1.413% (route_engine_08)
-and the slice's own 0.42% (route_slice_04) come to (1.413% + 0.42%) x 1.25 = 2.29% at 1.25 times the virus's power,
-against the limit of 3%. VDD comes to (1.310% + 0.387%) x 1.25 = 2.12% in the same way. The worst points of the
+and the slice's own 0.248% (route_slice_06) come to (1.413% + 0.248%) x 1.25 = 2.08% at 1.25 times the virus's
+power, against the limit of 3%. VDD comes to (1.310% + 0.243%) x 1.25 = 1.94% in the same way. The worst points of the
 two levels are added as if they coincided, so the figure errs high.
 
-The IR maps in ``runs/img/`` are those of the layout of run route_slice_04 (``ir_slice_VDD.png`` and
-``ir_slice_VSS.png``), of the trial run route_slice_05 (``ir_slice_05_VDD.png`` and ``ir_slice_05_VSS.png``) and of
+The IR maps in ``runs/img/`` are those of the layout of run route_slice_06 (``ir_slice_VDD.png`` and
+``ir_slice_VSS.png``), of run route_slice_04 before the change (``ir_slice_04_VDD.png`` and ``ir_slice_04_VSS.png``),
+of the trial run route_slice_05 (``ir_slice_05_VDD.png`` and ``ir_slice_05_VSS.png``) and of
 run route_engine_08 with the slices' power (``ir_engine_VDD.png`` and ``ir_engine_VSS.png``).
 
 6 Clocks
@@ -427,11 +433,14 @@ corner, and sign-off writes the resolved constraints, with that register's pin n
 mode and corner. The engine's GDS holds the slices' GDS, so it must be merged from the slice GDS that the slice's
 sign-off judged, which sign-off's ``levels`` check confirmed for run route_engine_08.
 
-The slow engine view is read back against sign-off at SS with a tolerance of 10 ps (``make handoff-readback``). On
-the hand-off files of run route_engine_08 the 64 output setup and 64 output hold checks that it judges pass, and it
-fails on one item: the view's ``pclk`` latency names ``u_apb_regs/g_stage[0].value[10]`` as the reference register,
-where sign-off at SS picks ``u_apb_regs/apb_prdata[6]`` (252.3 ps in the view, 258.4 ps in sign-off). Its two
-planted faults, the fast view handed over as the slow one and a slow view written with the driver on the clock
+The slow engine view is read back against sign-off at SS with a tolerance of 10 ps (``make handoff-readback``).
+The port delays of the views count from the reference registers that the constraints pick with the clock ports'
+driver in place, as sign-off reads them, in a session of its own before each view's session; without the driver
+another register can lie nearest the mean arrival. On the hand-off files of run route_engine_08 written that way,
+the read-back passes: the ``pclk`` reference is ``u_apb_regs/apb_prdata[6]`` as in sign-off (249.8 ps through the
+view, 258.4 ps in sign-off), ``clk`` 596.6 against 609.1 ps, and the 64 output setup (at most 4.54 ps apart) and 64
+output hold checks that it judges pass. Its two planted faults, the fast view handed over as the slow one and a
+slow view written with the driver on the clock
 ports, are rejected (``make handoff-readback-negative``, run route_engine_08).
 
 11 Estimates and open items
@@ -456,22 +465,24 @@ DRC                              The deck ran on a sample of windows (36 of the 
                                  break too were not judged.
 ================================ ==================================================================================
 
-The slice's sign-off of run route_slice_04 gave SIGNOFF PASS, and the engine's sign-off of run route_engine_08
-gave SIGNOFF PASS with 29 checks passed. Flat timing of the two levels on those runs passes at SS and FF in both
-modes, with a worst setup slack of +2.1 ps at SS in ``func`` and a worst hold slack of +4.2 ps at FF on
-``cmd_write_sel`` into the slices. The items still open are given in the following table.
+The slice's sign-off of run route_slice_06 gave SIGNOFF PASS (28 checks), and the engine's sign-off of run
+route_engine_08 gave SIGNOFF PASS with 29 checks passed. Flat timing of the two levels on runs route_slice_04 and
+route_engine_08 passes at SS and FF in both modes, with a worst setup slack of +2.1 ps at SS in ``func`` and a worst
+hold slack of +4.2 ps at FF on ``cmd_write_sel`` into the slices; it has not been run on route_slice_06. Outside
+this section, the figures of the slice are those of run route_slice_04 and of the engine those of run
+route_engine_08 where no other run is named. The items still open are given in the following table.
 
 ================== ================================================================================================
 Item               State
 ================== ================================================================================================
-slice IR hot spot  In run route_slice_04 the virus's worst drop on both rails lies at the lane B SRAM column clock
-                   buffer (``sram_clock_buffer_b``), 0.387% on VDD and 0.419% on VSS, within the slice's 0.5%. The
-                   trial run route_slice_05 centres the column buffers on the M5 supply straps and gives 0.243% and
-                   0.248%. That change is not in the flow yet and enters with the next engine run.
-hand-off read-back Fails on the files of run route_engine_08 with one miss, the slow view's ``pclk`` reference
-                   register (section 10). Its planted faults are rejected with their own messages.
-clean build        The two levels have not yet passed together in one ``make signoff`` from a clean checkout. Run
-                   route_engine_08 restarted from global routing on the placement and clock tree of run
-                   route_engine_06.
+engine on the new  Run route_engine_10, the engine on the views of route_slice_06 with the two-ended scan stitch,
+slice              routed clean, but its timing ECO ended with 208 routing violations, so the present design's
+                   engine has no GDS, sign-off, flat timing or hand-off views yet. The engine's figures in this
+                   document are those of run route_engine_08, on route_slice_04's views.
+engine IR hot      The engine's worst points are where sign-off feeds the north slices' power into the grid, over
+spots              their centres (1.310% VDD, 1.413% VSS in route_engine_08); no grid change has been tried.
+clean build        The two levels have not yet passed together in one ``make signoff`` from a clean checkout.
+                   Run route_slice_06 passed in one (whose engine, route_engine_09, was stopped); route_engine_10
+                   restarted from placement.
 release            ``signoff run --release`` has not been run at either level.
 ================== ================================================================================================

@@ -197,3 +197,30 @@ global routing, DRC the count of sign-off's deck. Areas are standard-cell areas 
      - 0
      - 0
      - 4,626
+   * - route_slice_06
+     - slice
+     - GDS from an empty folder, whole sign-off, SIGNOFF PASS
+     - +74.4
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 4,626
+   * - route_engine_09
+     - engine
+     - detailed routing, stopped (scan chain 17 end)
+     - -116.4 (global routing)
+     -
+     -
+     - 0
+     -
+     -
+   * - route_engine_10
+     - engine
+     - routed clean; ECO's routing ended at 208 violations, no GDS
+     - +20.6 (global routing)
+     -
+     -
+     - 0
+     - 208 (router, after ECO)
+     -

@@ -44,8 +44,9 @@ started on the routed database in a fresh session, counted 464,809 violations at
 
 .. image:: img/slice_route.png
 
-The IR maps of VDD and VSS, drawn by ``scripts/ir_map.py`` from sign-off's voltage files:
+The IR maps of VDD and VSS, drawn by ``scripts/ir_map.py`` from sign-off's voltage files of the next layout,
+``route_slice_04``, whose worst drops equal this run's (0.39% and 0.42%):
 
-.. image:: img/ir_slice_VDD.png
+.. image:: img/ir_slice_04_VDD.png
 
-.. image:: img/ir_slice_VSS.png
+.. image:: img/ir_slice_04_VSS.png

@@ -57,8 +57,8 @@ The slice's sign-off passed slack, clocks, electrical, power and ir, and 27 chec
 drc and lvs on a GDS streamed with a layer file copied from the main build folder, whose relative LEF paths
 pointed elsewhere (the cells were missing from the GDS). With the layer file written again in the trial's own
 folder, ``signoff run --only drc,lvs`` passed both. The two hot spots at the row ends are gone from the maps
-(``img/ir_slice_05_VDD.png`` and ``img/ir_slice_05_VSS.png`` against ``img/ir_slice_VDD.png`` and
-``img/ir_slice_VSS.png``); the worst points are now clusters of read-clock leaf buffers beside the comparators, at
+(``img/ir_slice_05_VDD.png`` and ``img/ir_slice_05_VSS.png`` against ``img/ir_slice_04_VDD.png`` and
+``img/ir_slice_04_VSS.png``); the worst points are now clusters of read-clock leaf buffers beside the comparators, at
 1.5 to 1.7 mV, with no region standing out from the rest of the map by more than a factor of two.
 
 Combined drop at the worst slice, with the engine's 1.413% on VSS at the slice pins (``route_engine_07``, the

@@ -16,15 +16,15 @@ acl_engine,timed_endpoints,22756
 acl_engine,wire_length_um,463345
 acl_slice,bench_latency_cycles,68
 acl_slice,bench_lookups_per_us,53.571
-acl_slice,cell_area_um2,4625.4
+acl_slice,cell_area_um2,4625.62
 acl_slice,core_area_um2,15034.7
 acl_slice,die_area_um2,15170
 acl_slice,excepted_endpoints,0
 acl_slice,exceptions,2
-acl_slice,hold_slack_ns,0.010768
+acl_slice,hold_slack_ns,0.009196
 acl_slice,period_ns,1
-acl_slice,power_mw,40.2375
-acl_slice,setup_slack_ns,0.07159
+acl_slice,power_mw,40.2276
+acl_slice,setup_slack_ns,0.074439
 acl_slice,synth_cells,25378
 acl_slice,timed_endpoints,28940
-acl_slice,wire_length_um,233707
+acl_slice,wire_length_um,233920
