@@ -90,6 +90,12 @@ violations was not measured. Leads for the next run, none of them tried:
 - the retry, which routes the whole design again: taking off the failing net's wire before the first detailed
   routing is not possible, since the router names the pin only when it stops.
 
+A trial after the run, with the hold margin set to 8 ps on the command line (not in any commit), repaired the same
+database with 4 hold buffers (39 cells added or resized, 82 nets, setup +23.38 ps and hold +8.14 ps estimated), and
+its detailed routing stopped on the same pin, ``u_tag_relay/relay_data[22]`` SE, before its retry routed the whole
+design again. So the pin's missing access point does not come from the 209 hold buffers; the pin's net and its
+neighbourhood in the routed database are the next place to look.
+
 Sign-off
 ========
 
