@@ -163,7 +163,7 @@ ENGINE_LOGS = $(ENGINE_WORK)/logs/asap7/acl_engine/base
 # writes 6_1_fill.odb, which the finish stage reads, and is redone when the
 # routed database, its scripts or the Route ECO section of the configuration
 # change, or when clearing the finish stage has removed its result.
-ENGINE_ECO_INPUTS = flow/scripts/engine_route_eco.tcl flow/scripts/extract_spef.tcl
+ENGINE_ECO_INPUTS = flow/scripts/engine_route_eco.tcl flow/scripts/engine_eco_route.tcl flow/scripts/extract_spef.tcl
 
 engine-final: engine-route
 	$(call restage,$(ENGINE_WORK),finish,flow/scripts/engine_final_report.tcl flow/scripts/engine_leaf_report.tcl flow/scripts/clock_leaf_arrivals.tcl,$(ENGINE_CONFIG),Finish,$(ENGINE))

@@ -156,63 +156,43 @@ eco_slacks "after repair (extracted parasitics, changed nets estimated)"
 # ----------------------------------------------------------------------------
 # Routing of the changed nets
 # ----------------------------------------------------------------------------
-# Detailed routing can stop with DRT-1231, a pin without access point, on an
-# unchanged cell whose net kept its wire (route_engine_10: the SE pin of
-# u_tag_relay/relay_data[22]). That pin's net then loses its wire as well, is
-# routed globally again, and detailed routing starts over; the same pin
-# failing twice stops the stage. The new run then routed every net, not only
-# the changed ones (route_engine_10: 11,241 violations after its first pass,
-# as many as the routing stage's own), as if the stopped run had taken the
-# design's detailed routing with it.
-proc eco_detailed_route {route_args} {
-    set block [ord::get_db_block]
-    set failed {}
-    while 1 {
-        set ::eco_route_output ""
-        if {![catch {tee -variable ::eco_route_output [list detailed_route {*}$route_args]} message]} {
-            return
-        }
-        if {![regexp {Pin (\S+) does not have access point} $::eco_route_output -> name]} {
-            utl::error FLW 976 "Route ECO: detailed routing stopped: $message"
-        }
-        if {$name in $failed} {
-            utl::error FLW 977 "Route ECO: $name had no access point again after its net lost its wire."
-        }
-        lappend failed $name
-        set cut  [string last / $name]
-        set inst [$block findInst [string range $name 0 [expr {$cut - 1}]]]
-        set pin  [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$cut + 1}] end]]}]
-        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
-            utl::error FLW 978 "Route ECO: the pin $name that detailed routing named is not in the design."
-        }
-        set net [$pin getNet]
-        global_route -start_incremental
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        global_route -end_incremental
-        utl::warn FLW 979 "Route ECO: $name had no access point; its net [$net getName] is routed again and detailed routing starts over."
-    }
-}
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
-eco_detailed_route $route_args
-if {[repair_antennas]} {
-    eco_detailed_route $route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-if {![design_is_routed]} {
-    utl::error FLW 973 "Route ECO: the design has unrouted nets."
-}
-set drc [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
-set violations [regexp -all -line {^violation type} [read $drc]]
-close $drc
-if {$violations > 0} {
-    utl::error FLW 974 "Route ECO: detailed routing ended with $violations violations."
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# Detailed routing, antenna repair and filler run in sessions of their own
+# (engine_eco_route.tcl), each from the repaired database written here. An
+# attempt that stops on a pin without access point (DRT-1231) names the pin;
+# the next attempt takes that pin's net's wire off as well. The same pin
+# named twice stops the stage.
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db $eco_dir/eco_repaired.odb
+set ::env(ECO_ROUTE_IN)      eco/eco_repaired.odb
+set ::env(ECO_ROUTE_SDC)     5_route.sdc
+set ::env(ECO_ROUTE_CLEAR)   $eco_dir/access_pins.txt
+set ::env(ECO_ROUTE_MISSING) $eco_dir/missing_pin.txt
+set ::env(ECO_ROUTE_OUT)     $::env(RESULTS_DIR)/6_1_fill.odb
+file delete -force $::env(ECO_ROUTE_CLEAR) $::env(ECO_ROUTE_OUT)
+set cleared {}
+while 1 {
+    file delete -force $::env(ECO_ROUTE_MISSING)
+    utl::info FLW 981 "Route ECO: detailed routing, attempt [expr {[llength $cleared] + 1}]."
+    if {![catch {exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+                     $::env(FLOW_SCRIPTS)/engine_eco_route.tcl >@ stdout 2>@ stderr} message]} {
+        break
+    }
+    if {![file exists $::env(ECO_ROUTE_MISSING)]} {
+        utl::error FLW 976 "Route ECO: detailed routing stopped: $message"
+    }
+    set f [open $::env(ECO_ROUTE_MISSING)]
+    set name [string trim [read $f]]
+    close $f
+    if {$name in $cleared} {
+        utl::error FLW 977 "Route ECO: $name had no access point again after its net lost its wire."
+    }
+    lappend cleared $name
+    set f [open $::env(ECO_ROUTE_CLEAR) w]
+    puts $f [join $cleared \n]
+    close $f
+    utl::warn FLW 982 "Route ECO: $name had no access point; the next attempt routes its net again."
+}
+if {![file exists $::env(ECO_ROUTE_OUT)]} {
+    utl::error FLW 983 "Route ECO: the routing session wrote no database."
+}
+utl::info FLW 984 "Route ECO: routed after [expr {[llength $cleared] + 1}] attempts; nets routed again for access: [llength $cleared]."
