@@ -12,13 +12,11 @@ engines. These notes give what the chip needs to place, power, clock, time and t
 and registers are given in the Sunrose-ACL Engine Interface document, and its architecture in the Sunrose-ACL
 Rule-Match Engine specification.
 
-Every figure names the run that made it (records in ``runs/``). Unless marked, slice figures come from run
-route_slice_04, whose sign-off passed, and engine figures from the final pass of run route_engine_08. The engine's
-routed database in that pass comes from the flow's route ECO stage, which repairs the routed design on its extracted
-parasitics against constraints read again on them, and routes the changed nets again. The engine's sign-off of that
-pass ended with ``SIGNOFF PASS acl_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record``.
-Each level has passed sign-off in its own run, but the two have not yet passed together in one build from a clean
-checkout, and no release run has been made. Section 11 lists what is still open.
+Every figure names the run that made it (records in ``runs/``). Unless marked, figures come from the release 1.0
+run: one ``make signoff`` from a clean checkout with an empty build folder, whose slice is run route_slice_07 and
+whose engine is run route_engine_12 (record ``runs/release_1_0.rst``). The engine's routed database comes from the
+flow's route ECO stage, which repairs the routed design on its extracted parasitics against constraints read again
+on them, and routes the changed nets again. Section 11 gives the verdicts and lists what is still open.
 
 1 Outline and pins
 ==================
@@ -27,8 +25,7 @@ checkout, and no release run has been made. Section 11 lists what is still open.
 ------------
 
 Both blocks are rectangles with their origin at the lower-left corner, as the following table gives. The die
-areas are goals of sign-off at both levels. The slice's sign-off on the layout of run route_slice_04 passed its
-goal, and the engine's sign-off of run route_engine_08 passed its own.
+areas are goals of sign-off at both levels, and both sign-off runs of the release passed them.
 
 =========== ====================== ===================================== ================ ==================
 Block       Die (um)               Core (um)                             Die area (um2)   Goal (um2)
@@ -38,7 +35,7 @@ acl_engine  700 x 222              0.54 to 699.408 x 0.54 to 221.40      155,400
 =========== ====================== ===================================== ================ ==================
 
 The slices stand inside the engine at the places in the following table (lower-left corners of the placed
-outlines, run route_engine_08, which kept the outline of 700 x 222 um and the floorplan). The south row is mirrored
+outlines, run route_engine_12, which kept the outline of 700 x 222 um and the floorplan). The south row is mirrored
 about the x axis (MX, written FS in DEF) so that its ports face the spine. Channels between the slices of a row are
 3.996 um wide.
 
@@ -63,7 +60,7 @@ registers and the synchronizers.
 
 The engine's 277 signal pins stand on three edges, as the following table gives. The spans are pin places from
 the routed layout of run route_engine_03 and have not been measured again. The floorplan checks of run
-route_engine_08 found every one of the 277 pins on its edge.
+route_engine_12 found every one of the 277 pins on its edge.
 
 =========================================================== ===== ======= ===== ==========================
 Pins                                                        Count Edge    Layer Span (um)
@@ -99,8 +96,8 @@ acl_engine  VSS    M9      117           2.0 um, 6 um               vertical at 
 =========== ====== ======= ============= ========================== ===================================
 
 The power layers are used as the following table gives. Signals route on M2 to M6 in the slice and on M2 to M7 in
-the engine, and sign-off found no net above those layers (``routing`` check of runs route_slice_04 and
-route_engine_08). M8 and M9 carry power only. Their straps, 2 um wide with 1 um between a VDD and a VSS strap,
+the engine, and sign-off found no net above those layers (``routing`` check of runs route_slice_07 and
+route_engine_12). M8 and M9 carry power only. Their straps, 2 um wide with 1 um between a VDD and a VSS strap,
 cover the whole engine, so no chip routing is planned across the block.
 
 ====== =============================================== =====================================================
@@ -146,7 +143,7 @@ engine's lower-left corner. It stands in the north row against the spine, betwee
 bumps at (325, 125) (VDD) and (375, 125) (VSS). The engine holds no cell, no placement row and no shape on M1 to M7
 inside it. A placement blockage and routing obstructions on M1 to M7 keep it free, and the rows are cut around it.
 Only the engine's M8 and M9 power straps cross it. ``make checks-engine`` passes its keep-out items on the routed
-engine (run route_engine_08). The monitor itself is placed by the chip.
+engine (run route_engine_12). The monitor itself is placed by the chip.
 
 5 IR drop
 =========
@@ -162,38 +159,51 @@ The drops measured so far are given in the following table.
 ================= ======= ================================= ================== ================== ======================
 Level             Share   Power in the analysis             VDD                VSS                Run
 ================= ======= ================================= ================== ================== ======================
-slice             0.5%    40.2 mW, SRAMs with 1.75 mW added 0.243% (1.70 mV)  0.248% (1.74 mV)  route_slice_06
+slice             0.5%    40.2 mW, SRAMs with 1.75 mW added 0.243% (1.70 mV)  0.248% (1.74 mV)  route_slice_07
 slice, before     0.5%    40.2 mW, SRAMs with 1.75 mW added 0.39% (2.71 mV)    0.42% (2.94 mV)    route_slice_04
-engine            1.9%    327.45 mW, slices at 40.24 mW     1.310% (9.17 mV)   1.413% (9.89 mV)   route_engine_08
+engine            1.9%    327.45 mW, slices at 40.23 mW     1.310% (9.17 mV)   1.412% (9.89 mV)   route_engine_12
+engine, before    1.9%    327.45 mW, slices at 40.24 mW     1.310% (9.17 mV)   1.413% (9.89 mV)   route_engine_08
 engine, old grid  1.9%    341 mW, slices included           3.06%              3.21%              route_engine_01
 ================= ======= ================================= ================== ================== ======================
 
-The slice's figures come from its sign-off on the layout of run route_slice_06, with 1.75 mW added to each SRAM.
+The slice's figures come from its sign-off on the layout of run route_slice_07 (equal to those of run
+route_slice_06), with 1.75 mW added to each SRAM.
 In run route_slice_04 the worst point on both rails was the clock buffer of the lane B SRAM column
 (``sram_clock_buffer_b``, at x 113.2 um, with y 50.8 um on VDD and 50.5 um on VSS), at the end of a row beside the
 macro's halo, where the rails are fed from one side. The flow now centres each column buffer on the nearest pair of
-M5 supply straps, found by query (``sram_clock_tap.tcl``, ``FLW-0938``), and in run route_slice_06 the worst point
+M5 supply straps, found by query (``sram_clock_tap.tcl``, ``FLW-0938``), and in runs route_slice_06 and 07 the worst point
 is a cluster of read-clock leaf buffers beside the comparator ``u_cmp_a1`` at x 48.1 um, y 74.0 um, with the 99th
 percentile unchanged at 0.117%. The layout of run route_slice_03 with 2.2 mW added drew 42.0 mW and dropped the
 same 0.39% and 0.42% as route_slice_04, so the SRAMs' own current does not set the slice's drop.
 
-The sign-off of run route_engine_08 counted each slice at the 40.24 mW of its own run and gave the engine 327.45 mW.
+The sign-off of run route_engine_12 counted each slice at the 40.23 mW of its own run and gave the engine 327.45 mW.
 Its worst point on both rails lies over slice 7 (``u_slice7``, at x 597.35 um, with y 169.77 um on VDD and 169.38 um
-on VSS), at 1.310% (9.17 mV) on VDD and 1.413% (9.89 mV) on VSS, within the engine's share of 1.9%. The hot-spot
-report of the same run puts the next worst points at the same height over slices 1, 3 and 5, at 7.5 to 9.3 mV.
+on VSS), at 1.310% (9.17 mV) on VDD and 1.412% (9.89 mV) on VSS, within the engine's share of 1.9%; the 99th
+percentile over every pin is 0.483% on VDD and 0.406% on VSS. The hot-spot report of the same run puts the next
+worst points at the same height over slices 1, 3 and 5, at 7.5 to 9.3 mV, and no cell of the engine's own in any
+region above 80% of the worst. Each slice appears in sign-off's voltage file as one point, near its centre, so the
+map shows nothing else of the area over a slice.
+
+The north slices drop more than the south ones (7.5 to 9.9 mV against 3.8 to 6.8 mV at those points). Their grids
+over the slices are alike: each slice has 1,045 (VDD) or 1,064 (VSS) via stacks from M7 down to its M6 pins, in
+both rows (counted on run route_engine_08's database). What differs is the bump map. The south slices lie under
+the rows at y = 25 and 75 um, whose footprints fall wholly on them, and their outer edge is 25 um from a row. The
+north slices start at y = 120 um, so the footprints of the row at y = 125 um stand partly over the spine, and no row
+covers the north slices' outer 37 um. So 52 to 58 source points of each rail lie over a north slice, against 66
+over a south slice (read from sign-off's source list). No grid change has been tried for it.
 Run route_engine_01 had the slices' power on a grid with M8 and M9 straps every 10 um and M7 straps every 5.4 um,
 and its worst points were at the middle of the north slices. The present grid has those straps every 6 um and
 2.7 um.
 
-The drops of the two levels add at the worst slice. On VSS, the worse rail, the engine's 1.413% (route_engine_08)
-and the slice's own 0.248% (route_slice_06) come to (1.413% + 0.248%) x 1.25 = 2.08% at 1.25 times the virus's
+The drops of the two levels add at the worst slice. On VSS, the worse rail, the engine's 1.412% (route_engine_12)
+and the slice's own 0.248% (route_slice_07) come to (1.412% + 0.248%) x 1.25 = 2.08% at 1.25 times the virus's
 power, against the limit of 3%. VDD comes to (1.310% + 0.243%) x 1.25 = 1.94% in the same way. The worst points of the
 two levels are added as if they coincided, so the figure errs high.
 
-The IR maps in ``runs/img/`` are those of the layout of run route_slice_06 (``ir_slice_VDD.png`` and
+The IR maps in ``runs/img/`` are those of the layout of run route_slice_07 (``ir_slice_VDD.png`` and
 ``ir_slice_VSS.png``), of run route_slice_04 before the change (``ir_slice_04_VDD.png`` and ``ir_slice_04_VSS.png``),
 of the trial run route_slice_05 (``ir_slice_05_VDD.png`` and ``ir_slice_05_VSS.png``) and of
-run route_engine_08 with the slices' power (``ir_engine_VDD.png`` and ``ir_engine_VSS.png``).
+run route_engine_12 with the slices' power (``ir_engine_VDD.png`` and ``ir_engine_VSS.png``).
 
 6 Clocks
 ========
@@ -220,37 +230,37 @@ and no clock is generated or divided inside.
 ----------------------------
 
 The insertion delay of each clock, from its pin to the mean arrival at the engine's port registers, is given in the
-following table (run route_engine_08, sign-off, equal in both modes). Port skew is the largest distance of a port
+following table (run route_engine_12, sign-off, equal in both modes). Port skew is the largest distance of a port
 register's clock arrival from that mean.
 
 ======== ======= =============== =============== =============== ==============================
 Clock    Corner  Insertion (ps)  Port skew (ps)  Port registers  Limit of the port skew
 ======== ======= =============== =============== =============== ==============================
-``clk``  SS      609.0           46.1            171             50 ps in ``func``
-``clk``  TT      454.7           31.5            171             50 ps in ``func``
-``clk``  FF      366.0           23.4            171             50 ps in ``func``
-``pclk`` SS      257.7           47.6            258             500 ps
-``pclk`` TT      182.1           38.5            258             500 ps
-``pclk`` FF      141.2           32.2            258             500 ps
+``clk``  SS      599.6           45.1            171             50 ps in ``func``
+``clk``  TT      445.8           29.9            171             50 ps in ``func``
+``clk``  FF      357.8           22.1            171             50 ps in ``func``
+``pclk`` SS      257.5           47.8            258             500 ps
+``pclk`` TT      182.3           38.5            258             500 ps
+``pclk`` FF      141.6           32.0            258             500 ps
 ======== ======= =============== =============== =============== ==============================
 
-The skew over the engine's own ``clk`` registers is 216.3 ps (sign-off's ``clock_skew_ns``, run route_engine_08).
-Inside the slices, flat timing of both levels' routed netlists gives 93.5 ps of skew across all 53,480 slice
-flip-flops at SS and 59.5 ps at FF, against the specification's 100 ps (``make flat-timing`` on runs route_slice_04
-and route_engine_08).
+The skew over the engine's own ``clk`` registers is 226.2 ps (sign-off's ``clock_skew_ns``, run route_engine_12),
+and the worst clock pin has 47.2 ps of slew at TT, against 60 ps. Inside the slices, flat timing of both levels'
+routed netlists gives 92.3 ps of skew across all 53,480 slice flip-flops at SS and 57.6 ps at FF, against the
+specification's 100 ps (``make flat-timing`` in the release run).
 
-The slice's clock figures are given in the following table (run route_slice_04). Its sign-off drives the ``clk``
+The slice's clock figures are given in the following table (run route_slice_07). Its sign-off drives the ``clk``
 pin with a BUFx2 and measures the mean arrival at its 359 port registers, while its timing-view sessions leave the
 pin undriven and write the mean arrival at all its registers, against which the engine's trunk balances its own
-leaves. Sign-off gives 53.5 ps of skew over all the slice's registers (``clock_skew_ns``), and the worst register
-clock pin has 19.9 ps of slew at TT, against 60 ps.
+leaves. Sign-off gives 56.6 ps of skew over all the slice's registers (``clock_skew_ns``), and the worst register
+clock pin has 20.5 ps of slew at TT, against 60 ps.
 
 ======= ========================== ================================== ===============
 Corner  Insertion, sign-off (ps)   Mean register latency, views (ps)  Port skew (ps)
 ======= ========================== ================================== ===============
-SS      309.9                      270.84                             33.4
-TT      219.8                      199.81                             22.6
-FF      169.0                      158.87                             16.7
+SS      313.0                      273.12                             33.7
+TT      221.8                      201.43                             22.6
+FF      170.4                      160.15                             16.4
 ======= ========================== ================================== ===============
 
 7 Port timing
@@ -263,8 +273,8 @@ Every port budget is counted from the mean clock arrival at the engine's port re
 port register whose arrival lies nearest that mean at every corner, so a chip that meets the budgets must deliver
 its own launch and capture clocks at that time, which is the insertion delay of section 6.2 after the engine's
 clock pin. The register is picked when the constraints are read, so sign-off picks it on the routed design. At SS
-it is ``u_spine/g_pair[3].index[5]`` at 609.1 ps on ``clk`` and ``u_apb_regs/apb_prdata[6]`` at 258.4 ps on
-``pclk`` (run route_engine_08). The budgets are given in the following table, as the outside share of the cycle
+it is ``u_tag_relay/relay_data[26]`` at 599.9 ps on ``clk`` and ``u_apb_regs/g_stage[5].value[8]`` at 258.6 ps on
+``pclk`` (run route_engine_12). The budgets are given in the following table, as the outside share of the cycle
 (maximum) and the earliest outside change (minimum).
 
 ======================================================= ========= =========== ============ ============
@@ -288,10 +298,11 @@ without clock latency and without a hold check. The paths between ``clk`` and ``
 10 ns.
 
 Timing uses 5% on-chip variation on cells and nets, early and late, and 10% on the SRAM, whose Liberty is typical
-only. The ports in the route_engine_08 sign-off had these worst slacks: input setup +23.1 ps at SS
-(``res_ready``), output setup +51.5 ps at SS (``scan_out[15]``), input hold +18.9 ps at FF (``apb_pwdata[27]``), and
-output hold +54.3 ps at FF (``key_ready``). Flat timing of both levels (runs route_slice_04 and route_engine_08)
-leaves +2.1 ps at SS on the same ``res_ready`` path into the result queue.
+only. The ports in the route_engine_12 sign-off in ``func`` had these worst slacks: input setup +25.8 ps at SS
+(``scan_in[13]`` into slice 6), output setup +48.8 ps at SS (``scan_out[15]``), input hold +16.3 ps at FF
+(``scan_in[17]``), and output hold +55.8 ps at FF (``key_ready``). Flat timing of both levels in the release run
+leaves +6.8 ps of setup at SS in ``func`` on the ``res_ready`` path into the result queue, and +5.8 ps of hold at FF
+inside a slice (+8.8 ps on ``cmd_write_sel`` into the slices).
 
 7.2 Drivers and loads
 ---------------------
@@ -308,7 +319,7 @@ acl_slice       driven by ``BUFx2_ASAP7_75t_R``; ``clk``     5 fF load
 =============== ============================================ ==============================================
 
 No port of the engine meets logic without a buffer between, as sign-off's ``port_buffers`` item found (run
-route_engine_08). A driver weaker than BUFx2 or a load above 5 fF is outside what was timed.
+route_engine_12). A driver weaker than BUFx2 or a load above 5 fF is outside what was timed.
 
 The slice ports face the engine's spine registers. Their budget is 600 ps of the cycle for the engine's side in
 ``func`` and 5 ns in ``shift``, with the same drivers and loads (the specification, section 8.2).
@@ -342,7 +353,7 @@ internal resets follow the pins in test.
 
 The write handshake crosses between the domains through four two-flop synchronizers (the request into ``clk``, and
 the acknowledge, BUSY and ENGINE_READY into ``pclk``), and its 219 bits of staging data cross as qualified data.
-Sign-off's ``crossings`` check lists 227 crossings, every one of them declared (run route_engine_08).
+Sign-off's ``crossings`` check lists 227 crossings, every one of them declared (run route_engine_12).
 
 9 Test
 ======
@@ -353,7 +364,7 @@ Sign-off's ``crossings`` check lists 227 crossings, every one of them declared (
 Every flip-flop is an SDFHx1 scan flip-flop except the 12 synchronizer stages (four of the reset synchronizers and
 eight of the handshake). The engine has 19 chains with 57,796 scan flip-flops, as the following table gives. Each
 chain has one clock. The counts come from the scan flush of the final netlists (``make scan-flush-engine``, run
-route_engine_08), which shifted a pattern through every chain and passed.
+route_engine_12), which shifted a pattern through every chain and passed.
 
 ========== ============ ========= ============ ==================================================
 Chain      Clock        Through   Length       Output after shifting in
@@ -376,7 +387,7 @@ location after the clock tree, leaf by leaf, so that shift paths rarely join reg
 In the ``shift`` mode ``scan_en`` = 1 and ``test_mode`` = 1, and both clocks run at 100 MHz. Every scan flip-flop
 then takes its scan input, every clock gate is held open, and the reset pins bypass their synchronizers. The longest
 chain takes 3,343 cycles, 33.4 us, to load. Sign-off times ``shift`` at every corner, with a worst setup slack of
-+732.0 ps on the engine (run route_engine_08) and +4.67 ns on the slice (run route_slice_04). In ``func`` both pins
++782.6 ps on the engine (run route_engine_12) and +4.67 ns on the slice (run route_slice_07). In ``func`` both pins
 are 0. The capture of a test pattern (``scan_en`` = 0 with ``test_mode`` = 1) is not a sign-off mode and has not
 been timed.
 
@@ -431,17 +442,16 @@ of RC rules for the slow and the fast corner, so they are identical. The mode SD
 sign-off's ``at_mean_arrival`` procedure, which picks the port register nearest the mean clock arrival at every
 corner, and sign-off writes the resolved constraints, with that register's pin named, as ``effective.sdc`` of each
 mode and corner. The engine's GDS holds the slices' GDS, so it must be merged from the slice GDS that the slice's
-sign-off judged, which sign-off's ``levels`` check confirmed for run route_engine_08.
+sign-off judged, which sign-off's ``levels`` check confirmed for run route_engine_12.
 
 The slow engine view is read back against sign-off at SS with a tolerance of 10 ps (``make handoff-readback``).
 The port delays of the views count from the reference registers that the constraints pick with the clock ports'
 driver in place, as sign-off reads them, in a session of its own before each view's session; without the driver
-another register can lie nearest the mean arrival. On the hand-off files of run route_engine_08 written that way,
-the read-back passes: the ``pclk`` reference is ``u_apb_regs/apb_prdata[6]`` as in sign-off (249.8 ps through the
-view, 258.4 ps in sign-off), ``clk`` 596.6 against 609.1 ps, and the 64 output setup (at most 4.54 ps apart) and 64
-output hold checks that it judges pass. Its two planted faults, the fast view handed over as the slow one and a
-slow view written with the driver on the clock
-ports, are rejected (``make handoff-readback-negative``, run route_engine_08).
+another register can lie nearest the mean arrival. On the hand-off files of the release run (run route_engine_12),
+the read-back passes: the ``clk`` reference arrives 587.3 ps after the clock pin through the view against 599.9 ps in
+sign-off, ``pclk`` 256.2 against 258.6 ps, and the 64 output setup (at most 9.15 ps apart) and 64 output hold
+checks that it judges pass. Its two planted faults, the fast view handed over as the slow one and a slow view
+written with the driver on the clock ports, are rejected (``make handoff-readback-negative``, same run).
 
 11 Estimates and open items
 ===========================
@@ -460,29 +470,24 @@ switching activity               From a simulation without cell delays, so glitc
 parasitics                       One set of RC rules serves every corner.
 LVS                              The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the cells'
                                  pins and extracted no device.
-DRC                              The deck ran on a sample of windows (36 of the slice's 176 in run route_slice_04,
-                                 322 of the engine's 1,610 in run route_engine_08), and rules that stock blocks
+DRC                              The deck ran on a sample of windows (36 of the slice's 176 in run route_slice_07,
+                                 322 of the engine's 1,610 in run route_engine_12), and rules that stock blocks
                                  break too were not judged.
 ================================ ==================================================================================
 
-The slice's sign-off of run route_slice_06 gave SIGNOFF PASS (28 checks), and the engine's sign-off of run
-route_engine_08 gave SIGNOFF PASS with 29 checks passed. Flat timing of the two levels on runs route_slice_04 and
-route_engine_08 passes at SS and FF in both modes, with a worst setup slack of +2.1 ps at SS in ``func`` and a worst
-hold slack of +4.2 ps at FF on ``cmd_write_sel`` into the slices; it has not been run on route_slice_06. Outside
-this section, the figures of the slice are those of run route_slice_04 and of the engine those of run
-route_engine_08 where no other run is named. The items still open are given in the following table.
+The release 1.0 run, one ``make signoff`` from a clean checkout of commit 50127e5 with an empty build folder
+(3 h 10 min at 8 threads), gave ``SIGNOFF PASS`` at both levels: the slice (run route_slice_07) with 28 checks passed
+and the engine (run route_engine_12) with 29, and every project check of the run passed, 22 steps in all (floorplan
+checks of both levels, scan flush, IR maps and hot-spot reports, flat timing at SS and FF in both modes, the
+four-state reset simulation, the hand-off views and their read-back, each with its planted faults). Flat timing
+leaves +6.8 ps of setup at SS in ``func`` and +5.8 ps of hold at FF. ``signoff run --release`` passed at both
+levels (slice 29 checks, engine 30; record ``runs/release_1_0.rst``). The items still open are given in the following table.
 
 ================== ================================================================================================
 Item               State
 ================== ================================================================================================
-engine on the new  Run route_engine_10, the engine on the views of route_slice_06 with the two-ended scan stitch,
-slice              routed clean, but its timing ECO ended with 208 routing violations, so the present design's
-                   engine has no GDS, sign-off, flat timing or hand-off views yet. The engine's figures in this
-                   document are those of run route_engine_08, on route_slice_04's views.
-engine IR hot      The engine's worst points are where sign-off feeds the north slices' power into the grid, over
-spots              their centres (1.310% VDD, 1.413% VSS in route_engine_08); no grid change has been tried.
-clean build        The two levels have not yet passed together in one ``make signoff`` from a clean checkout.
-                   Run route_slice_06 passed in one (whose engine, route_engine_09, was stopped); route_engine_10
-                   restarted from placement.
-release            ``signoff run --release`` has not been run at either level.
+engine IR hot      The engine's worst points are where sign-off feeds the slices' power into the grid, over their
+spots              centres (1.310% VDD, 1.412% VSS in route_engine_12), worst over the north slices, which the bump
+                   map serves with fewer source points (section 5). No grid change has been tried.
+read-back corners  The hand-off views are read back against sign-off at the slow corner only.
 ================== ================================================================================================

@@ -224,3 +224,31 @@ global routing, DRC the count of sign-off's deck. Areas are standard-cell areas 
      - 0
      - 208 (router, after ECO)
      -
+   * - route_engine_11
+     - engine
+     - ECO again on route_engine_10's routed database, routing in sessions of its own; GDS, whole sign-off, all
+       but ``record`` passed
+     - +23.5
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 3,410
+   * - route_slice_07 (release 1.0)
+     - slice
+     - GDS from an empty folder in one ``make signoff``, whole sign-off, SIGNOFF PASS; ``--release`` PASS
+     - +74.4
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 4,626
+   * - route_engine_12 (release 1.0)
+     - engine
+     - GDS from an empty folder in the same ``make signoff``, ECO, whole sign-off, SIGNOFF PASS
+     - +23.5
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 3,410

@@ -9,42 +9,39 @@ at 1.0 GHz with OpenROAD-flow-scripts and the project's own Tcl hooks. The speci
 
 ## Status
 
-The slice passes sign-off on the present design: `signoff run` gives SIGNOFF PASS on `route_slice_06` (28 checks),
-built by `make signoff` in a clean clone with an empty `build/`, and its project checks passed in the same run
-(floorplan checks, scan flush, IR maps and hot-spot report, with their planted faults). The engine's latest run,
-`route_engine_10` (on `route_slice_06`'s views, with the two-ended scan stitch), routed clean, but its ECO stage
-ended with 208 routing violations after a retry on DRT-1231, so it reached no GDS and was not signed off. The engine's last SIGNOFF PASS
-is `route_engine_08` (29 checks), on `route_slice_04`'s views and the earlier scan stitch, and its row stays in
-`runs/signoff.csv`; the slice's row comes from `route_slice_06`. The two levels have not passed together in one
-`make signoff` from an empty `build/`, so `signoff run --release` has not been run and release 1.0 is not cut. The
-open items are listed below; no check of sign-off fails on the runs of record, so `signoff/pending` is empty.
+Release 1.0 is cut at commit 50127e5. One `make signoff` from a clean checkout with an empty `build/` (3 h 10 min at
+8 threads) gave SIGNOFF PASS at both levels, the slice as run `route_slice_07` (28 checks) and the engine as run
+`route_engine_12` (29 checks), and all 22 steps of the project's own checks passed. `signoff run --release` passed
+at both levels (slice 29 checks, engine 30). `runs/signoff.csv` holds both levels' rows from that
+run, and `signoff/pending` is empty. What is still open is listed under Open below.
 
 The targets against the measured results are given in the following table. Each figure names the run that made it
 (records in `runs/`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `clk` period, `func`, slice | 1.0 ns | setup +74.4 ps, hold +9.2 ps over SS, TT and FF | `route_slice_06` |
-| `clk` period, `func`, engine | 1.0 ns | setup +20.71 ps at SS, hold +15.09 ps at FF | `route_engine_08` (earlier stitch, on `route_slice_04`) |
-| both clocks in `shift` | 10 ns | slice setup +4.67 ns; engine setup +732.0 ps at SS | `route_slice_06`, `route_engine_08` |
+| `clk` period, `func`, slice | 1.0 ns | setup +74.4 ps, hold +9.2 ps over SS, TT and FF | `route_slice_07` (release 1.0) |
+| `clk` period, `func`, engine | 1.0 ns | setup +23.49 ps at SS, hold +14.28 ps at FF | `route_engine_12` (release 1.0) |
+| both clocks in `shift` | 10 ns | slice setup +4.67 ns; engine setup +782.6 ps at SS | `route_slice_07`, `route_engine_12` |
 | throughput, `FIGURE lookups_per_us` | at least 35.7 | 53.571 (3 keys per pass) | `bench_01`, every sign-off run |
 | latency, `FIGURE latency_cycles` | at most 70 | 68 | `bench_01`, every sign-off run |
-| static IR drop, slice | 0.5% | 0.243% VDD, 0.248% VSS | `route_slice_06` |
-| static IR drop, engine | 1.9% | 1.310% VDD, 1.413% VSS (9.89 mV), with the slices' power at 40.24 mW each | `route_engine_08` |
-| combined drop at the worst slice | 3% at 1.25 times virus power | (1.413% + 0.248%) x 1.25 = 2.08% on VSS | `route_engine_08`, `route_slice_06` |
-| slice cells | 48,000 ceiling | 25,378 synthesized | `route_slice_06` |
-| engine own cells | 22,000 ceiling | 18,425 synthesized (17,054 logic cells), 23,089 placed | `route_engine_08` |
+| static IR drop, slice | 0.5% | 0.243% VDD, 0.248% VSS | `route_slice_07` |
+| static IR drop, engine | 1.9% | 1.310% VDD, 1.412% VSS (9.89 mV), with the slices' power at 40.23 mW each | `route_engine_12` |
+| combined drop at the worst slice | 3% at 1.25 times virus power | (1.412% + 0.248%) x 1.25 = 2.08% on VSS | `route_engine_12`, `route_slice_07` |
+| slice cells | 48,000 ceiling | 25,378 synthesized | `route_slice_07` |
+| engine own cells | 22,000 ceiling | 18,425 synthesized (17,054 logic cells), 24,067 placed | `route_engine_12` |
 | slice utilization, plan's formula | 53% routed | 52.7% | `route_slice_03` |
-| slice outline | 1.5:1 | 150.228 x 100.98 um (1.49:1) | `route_slice_06` |
-| engine outline | about 700 x 215 um | 700 x 222 um | `route_engine_08` |
-| skew across all slice registers | at most 100 ps | 93.5 ps at SS, 59.5 ps at FF | flat timing of `route_slice_04` and `route_engine_08` |
-| flat timing, both levels | no miss at SS and FF, `func` and `shift` | setup +2.1 ps at SS `func`, hold +4.2 ps at FF (into the slices) | flat timing of `route_slice_04` and `route_engine_08` |
+| slice outline | 1.5:1 | 150.228 x 100.98 um (1.49:1) | `route_slice_07` |
+| engine outline | about 700 x 215 um | 700 x 222 um | `route_engine_12` |
+| skew across all slice registers | at most 100 ps | 92.3 ps at SS, 57.6 ps at FF | flat timing of the release run |
+| flat timing, both levels | no miss at SS and FF, `func` and `shift` | setup +6.8 ps at SS `func`, hold +5.8 ps at FF (+8.8 ps into the slices) | flat timing of the release run |
 | SLVT share | at most 25% per level | 0% at both levels (none offered to the flow) | `checks-slice`, `checks-engine` |
-| routing layers | M6 slice, M7 engine | M2 to M6 slice, M2 to M7 engine, passed `routing` | `route_slice_06`, `route_engine_08` |
-| mutants caught | 26 of 30, 14 of 20 | engine 29 of 30 and 20 of 20, slice 28 of 30 and 17 of 20 (default draw) | `mutants_01`; again in `route_engine_08` and `route_slice_06` |
+| routing layers | M6 slice, M7 engine | M2 to M6 slice, M2 to M7 engine, passed `routing` | `route_slice_07`, `route_engine_12` |
+| mutants caught | 26 of 30, 14 of 20 | engine 29 of 30 and 20 of 20, slice 28 of 30 and 17 of 20 (default draw) | `mutants_01`; again in the release run |
 | coverage | 90% lines and branches | engine 100% and 99.4%, slice 100% and 100% | sign-off `coverage` |
 | SRAM power | about 5 mW each | 3.25 to 3.30 mW from Liberty and 1.75 mW added | `route_slice_04` |
-| slice power, virus | | 40.23 mW | `route_slice_06` |
+| slice power, virus | | 40.23 mW | `route_slice_07` |
+| engine power, virus, slices included | | 327.45 mW | `route_engine_12` |
 
 ## RTL freeze
 
@@ -60,7 +57,7 @@ contain), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, OpenROAD, OpenSTA, Veril
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (14 minutes on a clean clone of commit f533ba0 with 8 threads, beside a routing run): bench, mutants and coverage of both levels, the four-state reset simulation, the slice through placement with its floorplan and placement checks and their planted faults, and early sign-off of the placed slice and of the engine's netlist |
+| `make ci` | the test command (14 minutes on a clean clone of commit f533ba0 with 8 threads, beside a routing run; on commit 50127e5 it passed again, niced beside the release run, with its steps adding up to 22 minutes): bench, mutants and coverage of both levels, the four-state reset simulation, the slice through placement with its floorplan and placement checks and their planted faults, and early sign-off of the placed slice and of the engine's netlist |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the project's own checks: floorplan checks, scan flush and the planted faults of both, IR maps, flat timing, four-state reset simulation, hand-off views and their read-back; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from its sign-off runs |
 | `make slice-final`, `make slice-views` | the slice to GDS, then its timing views (one corner a session) and abstract |
 | `make engine-final` | the engine to GDS on the slice's views, with the timing ECO stage on the routed database (`engine_route_eco.tcl`) before the finish stage |
@@ -87,25 +84,29 @@ Where sign-off does not judge a target, the project's own scripts do: `check_flo
 timing and skew across the hierarchy, `reset_fourstate.py` for the reset, and `ir_map.py` for the IR pictures. Each
 has a row in `signoff/pending` until it passes on the routed levels.
 
+## Release 1.0
+
+- Commit: 50127e5 (the flow); records and documents of the release follow it. Record: `runs/release_1_0.rst`.
+- Signed off: `acl_slice` and `acl_engine`, SIGNOFF PASS from one `make signoff` on a clean checkout with an empty
+  `build/` (runs `route_slice_07` and `route_engine_12`, 07:47 to 10:58 UTC, 11,439 s at 8 threads), with every
+  project check of that run passing. `signoff run --release` passed at both levels
+  (slice 29 checks, engine 30).
+- Open: `signoff/pending` has no row. Outside sign-off, the items under Open below.
+- Rebuild: `SIGNOFF_FLAGS=--record make signoff` in a clean checkout (give `build/` a fresh folder); `make handoff`
+  then writes the hand-off views, which `make signoff` also writes and reads back.
+- Targets: the table above, from the release run.
+
 ## Open
 
 No check of sign-off fails, so `signoff/pending` is empty. Still open:
 
-- One `make signoff` from an empty `build/` has not yet given both levels' results together. The first such run
-  (`route_slice_06`, `route_engine_09`) passed the slice's sign-off and checks, but the engine's scan chain 17 then
-  ended 443 um from its output and missed setup by 116 ps after global routing; the scan stitch was fixed and the
-  run stopped. `route_engine_10` was rebuilt from placement on the same slice views and routed with 0 violations;
-  its ECO stage (209 hold buffers, 9 slew buffers, 26 resized cells) stopped on a pin without access point
-  (DRT-1231), and the retry that the ECO now makes routed the whole design again and ended at 208 violations,
-  173 of them west of x 100 um. The engine of the present design therefore has no GDS and no sign-off; the
-  engine row of `runs/signoff.csv` is `route_engine_08`'s. No `signoff run --release` yet, so no release 1.0.
-- Engine power-virus hot spots: the worst points of both rails (1.310% VDD, 1.413% VSS in
-  `route_engine_08`) are the points where sign-off's analysis feeds each north slice's 40 mW into the engine's grid,
-  over the slices' centres; no cell of the engine's own lies in any region above 80% of the worst. In
-  `route_engine_08` those points of the north slices dropped 7.5 to 9.9 mV and those of the south slices 3.8 to
-  6.8 mV on either rail; the cause of the difference was not traced. No grid change has been tried for them: the drop is within the
-  engine's 1.9%, and a change to the M8 and M9 straps rebuilds the engine from its floorplan.
-- The ECO's hold repair with its 15 ps margin added 209 hold buffers in `route_engine_10` (22 in
-  `route_engine_08`), since the tree of this placement left hold at +6.8 ps before repair; that margin and the
-  ECO's whole-design retry are the leads for the engine's next run.
+- Engine power-virus hot spots: the worst points of both rails (1.310% VDD, 1.412% VSS in `route_engine_12`) are the
+  points where sign-off feeds each slice's 40 mW into the engine's grid, near the slices' centres; no cell of the
+  engine's own lies in any region above 80% of the worst. The north slices' points drop 7.5 to 9.9 mV against 3.8 to
+  6.8 mV for the south slices. The grids over the two rows are alike (1,045 or 1,064 M6-M7 via stacks for each slice
+  and rail); the bump map puts 52 to 58 source points of each rail over a north slice against 66 over a south one,
+  since the row at y = 125 um stands partly over the spine and no row covers the north slices' outer 37 um. No grid
+  change has been tried; the M8 and M9 straps are already 2 um wide with 1 um spaces for both rails.
 - The engine's hand-off views are checked against sign-off at the slow corner only (`make handoff-readback`).
+- The ECO's hold repair with its 15 ps margin adds 209 hold buffers (hold was +6.77 ps before repair); the margin
+  was kept, and the released engine holds +14.28 ps at FF in sign-off and +5.8 ps in flat timing.
