@@ -40,6 +40,19 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 # Slices
 # ----------------------------------------------------------------------------
+# Over each slice the M7 straps stand twice as dense as the core's: pairs
+# every 1.35 um at the full width of 0.544 um, 0.131 um apart. The engine's IR
+# analysis draws each slice's current at the middle of each of its M6 supply
+# pins, so the worst drops of route_engine_12 (9.89 mV VSS, 9.17 mV VDD) lay
+# at the slices' middles, with two thirds of a slice's current going up
+# through the two M7 straps nearest to them (read from sign-off's current
+# file). With these straps an estimate on the floorplan's grid (slices at
+# their sign-off power, the bump points as sources) fell from 9.88 to 7.87 mV
+# on VSS and from 9.17 to 7.61 mV on VDD. No signal uses M7 over a slice: the
+# slice's pins are on M5 at its spine edge and M6 above it is the slice's own
+# (route_engine_12 had 17 um of signal wire on M7 over the slices).
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells acl_slice \
     -orient {R0 MX} -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.131 -pitch 1.35 -offset 0.5
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M7 M8}
