@@ -172,6 +172,10 @@ engine-final: engine-route
 	    echo "route ECO: inputs changed, ECO run"; \
 	    rm -f $(ENGINE_WORK)/eco.md5 $(ENGINE_RESULTS)/6_1_fill.odb $(ENGINE_RESULTS)/6_1_fill.sdc; \
 	    $(ENGINE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/engine_route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco \
+	        && test -f $(ENGINE_RESULTS)/6_1_fill.odb \
+	        && mv $(ENGINE_RESULTS)/6_1_fill.odb $(ENGINE_RESULTS)/eco/round_1.odb \
+	        && $(ENGINE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/engine_route_eco.tcl RUN_LOG_NAME_STEM=5_5_route_eco_2 \
+	               ROUTE_ECO_ROUND=2 ROUTE_ECO_IN=eco/round_1.odb \
 	        && test -f $(ENGINE_RESULTS)/6_1_fill.odb && echo "$$sum" > $(ENGINE_WORK)/eco.md5; \
 	fi
 	$(ENGINE) $(ENGINE_LOGS)/6_report.log $(ENGINE_RESULTS)/6_final.v $(ENGINE_RESULTS)/6_final.sdc

@@ -20,9 +20,22 @@
 # Timing after the repair reads the extracted parasitics for unchanged nets
 # and the resizer's own estimate for the changed ones; the finish stage
 # extracts the result again and reports it.
+#
+# The estimate can be wrong for the changed nets. In route_engine_13 the
+# broadcast to pair 3 stood at -2.05 ps before repair; slew repair put a
+# buffer into its 134 um last net, and the estimate then read +21.02 ps, but
+# the routed result missed by 5.20 ps in sign-off. So the stage runs a second
+# round (ROUTE_ECO_ROUND = 2) on the first round's routed database
+# (ROUTE_ECO_IN), which repairs again on extracted parasitics where an
+# endpoint is still below zero, and passes the database on unchanged where
+# none is.
+
+set eco_round [expr {[info exists ::env(ROUTE_ECO_ROUND)] ? $::env(ROUTE_ECO_ROUND) : 1}]
+set eco_in    [expr {[info exists ::env(ROUTE_ECO_IN)] ? $::env(ROUTE_ECO_IN) : "5_route.odb"}]
+utl::info FLW 985 "Route ECO, round $eco_round, on $eco_in."
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design $eco_in 5_route.sdc
 set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
@@ -46,13 +59,14 @@ proc eco_slacks {label} {
 # ----------------------------------------------------------------------------
 # Parasitics of the routed design
 # ----------------------------------------------------------------------------
-orfs_write_db $eco_dir/route_before_eco.odb
-set ::env(ECO_EXTRACT_ODB)  $eco_dir/route_before_eco.odb
-set ::env(ECO_EXTRACT_SPEF) $eco_dir/route_before_eco.spef
+set before_eco $eco_dir/route_before_eco_$eco_round
+orfs_write_db $before_eco.odb
+set ::env(ECO_EXTRACT_ODB)  $before_eco.odb
+set ::env(ECO_EXTRACT_SPEF) $before_eco.spef
 exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
     $::env(FLOW_SCRIPTS)/extract_spef.tcl >@ stdout 2>@ stderr
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $eco_dir/route_before_eco.spef
+    read_spef -corner $corner $before_eco.spef
 }
 
 # The port budgets count from the register at the mean clock arrival, which
@@ -69,6 +83,14 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 eco_slacks "before repair (extracted parasitics)"
+
+# A later round with no endpoint below zero passes its database on as it is.
+if {$eco_round > 1 && [sta::endpoint_violation_count max] == 0 && [sta::endpoint_violation_count min] == 0} {
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+    file copy -force $::env(RESULTS_DIR)/$eco_in $::env(RESULTS_DIR)/6_1_fill.odb
+    utl::info FLW 986 "Route ECO, round $eco_round: no endpoint below zero, nothing repaired."
+    exit
+}
 
 # ----------------------------------------------------------------------------
 # Repair
