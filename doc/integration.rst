@@ -107,7 +107,8 @@ M1, M2 standard-cell rails along the rows              standard-cell rails outsi
 M4     rails of the SRAMs                              none
 M5     straps every 2.7 um                             straps every 5.4 um outside the slices
 M6     straps every 5.4 um, supply pins                straps every 5.4 um outside the slices
-M7     none                                            straps every 2.7 um, down to the slices' M6 pins
+M7     none                                            straps every 2.7 um, down to the slices' M6 pins (after
+                                                       release 1.0: pairs every 1.35 um over the slices)
 M8     none                                            horizontal straps, 2 um every 6 um for each rail
 M9     none                                            vertical straps, 2 um every 6 um, supply pins
 ====== =============================================== =====================================================
@@ -159,7 +160,7 @@ The drops measured so far are given in the following table.
 ================= ======= ================================= ================== ================== ======================
 Level             Share   Power in the analysis             VDD                VSS                Run
 ================= ======= ================================= ================== ================== ======================
-slice             0.5%    40.2 mW, SRAMs with 1.75 mW added 0.243% (1.70 mV)  0.248% (1.74 mV)  route_slice_07
+slice             0.5%    40.2 mW, SRAMs with 1.75 mW added 0.243% (1.70 mV)   0.248% (1.74 mV)   route_slice_07
 slice, before     0.5%    40.2 mW, SRAMs with 1.75 mW added 0.39% (2.71 mV)    0.42% (2.94 mV)    route_slice_04
 engine            1.9%    327.45 mW, slices at 40.23 mW     1.310% (9.17 mV)   1.412% (9.89 mV)   route_engine_12
 engine, before    1.9%    327.45 mW, slices at 40.24 mW     1.310% (9.17 mV)   1.413% (9.89 mV)   route_engine_08
@@ -190,20 +191,44 @@ both rows (counted on run route_engine_08's database). What differs is the bump 
 the rows at y = 25 and 75 um, whose footprints fall wholly on them, and their outer edge is 25 um from a row. The
 north slices start at y = 120 um, so the footprints of the row at y = 125 um stand partly over the spine, and no row
 covers the north slices' outer 37 um. So 52 to 58 source points of each rail lie over a north slice, against 66
-over a south slice (read from sign-off's source list). No grid change has been tried for it.
+over a south slice (read from sign-off's source list).
+
+Sign-off's analysis takes each slice's current in at the middle of each of the slice's M6 supply pins, that is
+along one line through the slice's middle, and in run route_engine_12 57 to 82% of a slice's 57.5 mA went up the
+two M7 straps nearest that line (sign-off's current file). The south slices' middles (x 115.63 to 578.30 um) lie
+under the footprints of bump columns, and the north slices' middles (x 102.62 to 597.35 um) between them, so the
+north slices' current crosses 12 to 18 um of M8 to a bump. After release 1.0, commit ac0096b gave the slices' own
+part of the engine grid M7 strap pairs every 1.35 um (0.544 um wide, 0.131 um apart), twice the core's density.
+One ``make signoff`` from an empty build folder on that commit (run route_engine_13, with the slice as run
+route_slice_08, whose figures equal route_slice_07's) gave the following drops; its engine missed setup by 5.20 ps,
+so it is not a release. A second round of the route ECO on its routed database (trial run route_engine_14) passed
+the engine's sign-off with the same drops, but not in one ``make signoff`` from an empty build folder.
+
+================= =============================== ================== ================== ======================
+Level             Power in the analysis           VDD                VSS                Run
+================= =============================== ================== ================== ======================
+engine, new grid  327.45 mW, slices at 40.23 mW   1.090% (7.63 mV)   1.125% (7.88 mV)   route_engine_13
+engine, release   327.45 mW, slices at 40.23 mW   1.310% (9.17 mV)   1.412% (9.89 mV)   route_engine_12
+================= =============================== ================== ================== ======================
+
+Its 99th percentile is 0.381% on VDD and 0.331% on VSS (0.483% and 0.406% in route_engine_12). The four north
+slices' points remain the worst (6.7 to 7.9 mV, against 3.3 to 4.4 mV in the south). Moving the north slices under
+bump columns would change the floorplan and was not done.
 Run route_engine_01 had the slices' power on a grid with M8 and M9 straps every 10 um and M7 straps every 5.4 um,
 and its worst points were at the middle of the north slices. The present grid has those straps every 6 um and
 2.7 um.
 
 The drops of the two levels add at the worst slice. On VSS, the worse rail, the engine's 1.412% (route_engine_12)
 and the slice's own 0.248% (route_slice_07) come to (1.412% + 0.248%) x 1.25 = 2.08% at 1.25 times the virus's
-power, against the limit of 3%. VDD comes to (1.310% + 0.243%) x 1.25 = 1.94% in the same way. The worst points of the
-two levels are added as if they coincided, so the figure errs high.
+power, against the limit of 3%. VDD comes to (1.310% + 0.243%) x 1.25 = 1.94% in the same way. With the new grid
+(route_engine_13, route_slice_08) they come to (1.125% + 0.248%) x 1.25 = 1.72% on VSS and (1.090% + 0.243%) x 1.25 =
+1.67% on VDD. The worst points of the two levels are added as if they coincided, so the figures err high.
 
 The IR maps in ``runs/img/`` are those of the layout of run route_slice_07 (``ir_slice_VDD.png`` and
 ``ir_slice_VSS.png``), of run route_slice_04 before the change (``ir_slice_04_VDD.png`` and ``ir_slice_04_VSS.png``),
-of the trial run route_slice_05 (``ir_slice_05_VDD.png`` and ``ir_slice_05_VSS.png``) and of
-run route_engine_12 with the slices' power (``ir_engine_VDD.png`` and ``ir_engine_VSS.png``).
+of the trial run route_slice_05 (``ir_slice_05_VDD.png`` and ``ir_slice_05_VSS.png``), of
+run route_engine_12 with the slices' power (``ir_engine_VDD.png`` and ``ir_engine_VSS.png``) and of run
+route_engine_13 with the new grid (``ir_engine_13_VDD.png`` and ``ir_engine_13_VSS.png``).
 
 6 Clocks
 ========
@@ -486,8 +511,13 @@ levels (slice 29 checks, engine 30; record ``runs/release_1_0.rst``). The items 
 ================== ================================================================================================
 Item               State
 ================== ================================================================================================
-engine IR hot      The engine's worst points are where sign-off feeds the slices' power into the grid, over their
-spots              centres (1.310% VDD, 1.412% VSS in route_engine_12), worst over the north slices, which the bump
-                   map serves with fewer source points (section 5). No grid change has been tried.
-read-back corners  The hand-off views are read back against sign-off at the slow corner only.
+engine IR hot      The engine's worst points are where sign-off feeds the slices' power into the grid, at the
+spots              slices' middles (1.310% VDD, 1.412% VSS in route_engine_12), worst over the north slices, whose
+                   middles fall between bump columns (section 5). Denser M7 over the slices (after release 1.0,
+                   run route_engine_13) gave 1.090% and 1.125%, in a run that missed setup by 5.20 ps; a second
+                   ECO round passed sign-off on it (trial run route_engine_14). That grid is not in a
+                   release.
+read-back corners  The hand-off views are read back against sign-off at the slow corner only. In run
+                   route_engine_13 two ``pclk`` output setup checks stood 10.41 and 10.13 ps from sign-off, against
+                   the read-back's 10 ps; the cause was not traced.
 ================== ================================================================================================

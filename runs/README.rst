@@ -252,3 +252,33 @@ global routing, DRC the count of sign-off's deck. Areas are standard-cell areas 
      - 0
      - 0
      - 3,410
+   * - route_slice_08
+     - slice
+     - GDS from an empty folder in one ``make signoff`` on commit ac0096b, whole sign-off, SIGNOFF PASS (figures
+       equal to route_slice_07's)
+     - +74.4
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 4,626
+   * - route_engine_13
+     - engine
+     - M7 pairs every 1.35 um over the slices; GDS from an empty folder in the same ``make signoff``, whole sign-off,
+       SIGNOFF FAIL on ``slack`` only; IR 1.090% VDD, 1.125% VSS
+     - -5.2
+     - -5.2
+     - +14.8
+     - 0
+     - 0
+     - 3,409
+   * - route_engine_14
+     - engine
+     - trial: second route ECO round on route_engine_13's routed database; GDS, whole sign-off, SIGNOFF PASS (30
+       checks with ``record``)
+     - +21.3
+     - 0
+     - +15.2
+     - 0
+     - 0
+     - 3,409

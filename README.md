@@ -15,6 +15,18 @@ Release 1.0 is cut at commit 50127e5. One `make signoff` from a clean checkout w
 at both levels (slice 29 checks, engine 30). `runs/signoff.csv` holds both levels' rows from that
 run, and `signoff/pending` is empty. What is still open is listed under Open below.
 
+After release 1.0 the engine's power grid over the slices changed (commit ac0096b, M7 straps twice as dense) against
+the power-virus hot spots that release 1.0 left at the slices' feed points. One `make signoff` from an empty
+`build/` on that commit (run `route_engine_13`, slice `route_slice_08`) cut the engine's worst drop from 9.89 to
+7.88 mV on VSS (1.125%) and from 9.17 to 7.63 mV on VDD (1.090%), with sign-off's drc, grid and lvs passing, but the
+engine missed setup by 5.20 ps at SS, after the route ECO's estimate had read +21.02 ps; the slice passed. The route
+ECO now runs a second round on its first round's routed database (commit 13fec71). Run as a trial on
+`route_engine_13`'s routed database (run `route_engine_14`), that round swapped three cells to LVT and added two hold
+buffers, and the engine passed sign-off, 30 checks with `record`: setup +21.27 ps at SS, hold +15.17 ps at FF, IR
+1.090% VDD and 1.125% VSS; flat timing passed, and the hand-off read-back failed on two `pclk` outputs by 0.42 and
+0.14 ps over its 10 ps tolerance (see Open). No `make signoff` from an empty `build/` has been run on the present
+commit, so release 1.0 stays the signed-off result; the figures below are release 1.0's.
+
 The targets against the measured results are given in the following table. Each figure names the run that made it
 (records in `runs/`).
 
@@ -60,7 +72,7 @@ contain), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, OpenROAD, OpenSTA, Veril
 | `make ci` | the test command (14 minutes on a clean clone of commit f533ba0 with 8 threads, beside a routing run; on commit 50127e5 it passed again, niced beside the release run, with its steps adding up to 22 minutes): bench, mutants and coverage of both levels, the four-state reset simulation, the slice through placement with its floorplan and placement checks and their planted faults, and early sign-off of the placed slice and of the engine's netlist |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the project's own checks: floorplan checks, scan flush and the planted faults of both, IR maps, flat timing, four-state reset simulation, hand-off views and their read-back; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from its sign-off runs |
 | `make slice-final`, `make slice-views` | the slice to GDS, then its timing views (one corner a session) and abstract |
-| `make engine-final` | the engine to GDS on the slice's views, with the timing ECO stage on the routed database (`engine_route_eco.tcl`) before the finish stage |
+| `make engine-final` | the engine to GDS on the slice's views, with the timing ECO stage on the routed database (`engine_route_eco.tcl`, a second round on the first round's routed database since commit 13fec71) before the finish stage |
 | `make checks-slice`, `make checks-engine`, `make checks-negative` | the project's floorplan, utilization, keep-out, channel, pin-side, orientation and SLVT checks, and their planted faults |
 | `make scan-flush-slice`, `make scan-flush-engine`, `make scan-flush-negative` | a pattern shifted through every scan chain of a netlist, and the same on a broken chain |
 | `make reset-fourstate`, `make reset-fourstate-negative` | four-state Icarus simulation of the reset, and the same with one reset removed |
@@ -98,15 +110,25 @@ has a row in `signoff/pending` until it passes on the routed levels.
 
 ## Open
 
-No check of sign-off fails, so `signoff/pending` is empty. Still open:
+No check of release 1.0's sign-off fails, so `signoff/pending` is empty. Still open:
 
-- Engine power-virus hot spots: the worst points of both rails (1.310% VDD, 1.412% VSS in `route_engine_12`) are the
-  points where sign-off feeds each slice's 40 mW into the engine's grid, near the slices' centres; no cell of the
-  engine's own lies in any region above 80% of the worst. The north slices' points drop 7.5 to 9.9 mV against 3.8 to
-  6.8 mV for the south slices. The grids over the two rows are alike (1,045 or 1,064 M6-M7 via stacks for each slice
-  and rail); the bump map puts 52 to 58 source points of each rail over a north slice against 66 over a south one,
-  since the row at y = 125 um stands partly over the spine and no row covers the north slices' outer 37 um. No grid
-  change has been tried; the M8 and M9 straps are already 2 um wide with 1 um spaces for both rails.
-- The engine's hand-off views are checked against sign-off at the slow corner only (`make handoff-readback`).
-- The ECO's hold repair with its 15 ps margin adds 209 hold buffers (hold was +6.77 ps before repair); the margin
-  was kept, and the released engine holds +14.28 ps at FF in sign-off and +5.8 ps in flat timing.
+- Engine power-virus hot spots. In release 1.0 (`route_engine_12`) the worst points of both rails (1.310% VDD,
+  1.412% VSS) are where sign-off feeds each slice's 40 mW into the engine's grid: it takes a slice's current in at
+  the middle of each of the slice's M6 supply pins, so 57 to 82% of it goes up the two M7 straps nearest the slice's
+  middle. The north slices' middles fall between the bump columns' footprints and the south slices' under them, so
+  the north points drop more (7.5 to 9.9 mV against 3.8 to 6.8 mV). M7 straps over the slices at twice the density
+  (commit ac0096b) brought the worst to 1.090% VDD and 1.125% VSS in `route_engine_13` (99th percentile 0.381% and
+  0.331%, against 0.483% and 0.406%); the four north slices' points remain the hot spots (6.7 to 7.9 mV, against 3.3
+  to 4.4 mV in the south). Moving the north slices under bump columns is a floorplan change that was not made. The
+  grid change is not in a release: it passed sign-off only in the trial `route_engine_14`, not in one `make signoff`
+  from an empty `build/`.
+- The route ECO's first round timed its changed nets 26 ps better than their routed wire in `route_engine_13` (its
+  repair warns `EST-0027`, wire load models in place of estimated parasitics); the second round (commit 13fec71)
+  catches what that leaves below zero, and the estimate itself was not mended.
+- The engine's hand-off views are checked against sign-off at the slow corner only (`make handoff-readback`). In
+  `route_engine_13` the read-back failed on two `pclk` output setup checks, `apb_prdata[4]` and `apb_prdata[9]`,
+  10.41 and 10.13 ps from sign-off against its tolerance of 10 ps (9.15 ps at most in release 1.0), and again in
+  `route_engine_14` (10.42 and 10.14 ps); the cause was not traced.
+- The ECO's hold repair with its 15 ps margin added 209 hold buffers in release 1.0 (hold was +6.77 ps before
+  repair) and 44 in `route_engine_13`; the margin was kept, and release 1.0's engine holds +14.28 ps at FF in sign-off
+  and +5.8 ps in flat timing.
