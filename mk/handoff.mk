@@ -141,12 +141,12 @@ handoff-manifest-negative:
 # Read-back of the engine's views
 # ----------------------------------------------------------------------------
 # A view stands alone in a wrapper under the engine's func constraints, and
-# its port slacks are set against sign-off's at the same corner, by default
-# the slow one. rst_n and presetn carry path exceptions, which a view cannot
+# its port slacks are set against sign-off's at the same corner, at each of
+# the three. rst_n and presetn carry path exceptions, which a view cannot
 # hold, and the scan ports carry data in shift mode only, so their checks
 # are listed and not judged.
 HANDOFF_READBACK          = $(HANDOFF)/readback
-HANDOFF_READBACK_CORNERS ?= slow
+HANDOFF_READBACK_CORNERS ?= slow typical fast
 HANDOFF_TOLERANCE_PS     ?= 10
 
 # $(1) view, $(2) latency file, $(3) sign-off corner, $(4) output folder

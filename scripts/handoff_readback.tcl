@@ -163,10 +163,15 @@ set_cmd_units -time ps
 # Clock latency of the view
 # ----------------------------------------------------------------------------
 # Sign-off's reference arrival holds the clock port's driver and the tree.
-# The view's must hold the tree alone, so with the wrapper's own driver in
-# front it comes within some ps of sign-off's, less the driver's slew on the
-# tree's first stage (7 to 12 ps at SS). A driver inside the view adds its
-# whole delay a second time.
+# The view's must hold the tree alone, from the driver's edge at the port, so
+# with the wrapper's own driver in front it comes out later than sign-off's by
+# what the driver loses on the view's pin capacitance, which is lumped, against
+# the port's wire, whose resistance shields part of it: 2.7 ps on clk and
+# 16.6 ps on pclk, whose port wire is long, at SS in run route_engine_15. That
+# share is always less than the driver's whole delay, which a driver inside
+# the view adds a second time, so a view counts as holding a driver where it
+# comes out later by more than half the wrapper's driver delay, or by more
+# than the tolerance where that is larger.
 set misses  {}
 set latency {}
 dict for {clock found} $signoff_reference {
@@ -182,16 +187,17 @@ dict for {clock found} $signoff_reference {
         set result MISS
         lappend misses "$clock reference: the view's latency names $view_pin, sign-off $signoff_pin"
     }
-    if {$difference > $tolerance} {
+    set bound [expr {max($tolerance, $driver / 2.0)}]
+    if {$difference > $bound} {
         set result MISS
-        lappend misses [format "%s reference: %.2f ps through the view, %.2f ps in sign-off; the view holds a driver on %s" \
-            $clock $arrival $signoff_arrival $clock]
+        lappend misses [format "%s reference: %.2f ps through the view, %.2f ps in sign-off, more than %.2f ps later; the view holds a driver on %s" \
+            $clock $arrival $signoff_arrival $bound $clock]
     } elseif {$difference < -2 * $tolerance} {
         set result MISS
         lappend misses [format "%s reference: %.2f ps through the view, %.2f ps in sign-off; the view is of another corner or layout" \
             $clock $arrival $signoff_arrival]
     }
-    lappend latency [list $clock $signoff_arrival $arrival $difference $result]
+    lappend latency [list $clock $signoff_arrival $arrival $difference $driver $bound $result]
 }
 
 # ----------------------------------------------------------------------------
@@ -313,9 +319,9 @@ puts [format "%-16s %s" Constraints $sdc]
 puts [format "%-16s %s" Sign-off $facts]
 puts [format "%-16s %s ps" Tolerance $tolerance]
 puts ""
-puts [format "%-8s %14s %14s %10s  %s" Clock "sign-off ps" "view ps" "diff ps" Result]
+puts [format "%-8s %14s %14s %10s %10s %10s  %s" Clock "sign-off ps" "view ps" "diff ps" "driver ps" "bound ps" Result]
 foreach item $latency {
-    puts [format "%-8s %14.2f %14.2f %+10.2f  %s" {*}$item]
+    puts [format "%-8s %14.2f %14.2f %+10.2f %10.2f %10.2f  %s" {*}$item]
 }
 puts ""
 puts [format "%-14s %-8s %6s %10s  %s" Ports Result Checks "Median ps" "Largest difference"]

@@ -82,8 +82,18 @@ if {[info exists ::env(HANDOFF_REFERENCE_OUT)]} {
     foreach key [lsort [array names ::clock_arrival::chosen]] {
         set clock [lindex [split $key ,] 0]
         set pin [get_full_name $::clock_arrival::chosen($key)]
-        puts $picks "$clock $pin"
+        puts $picks "reference $clock $pin"
         utl::info FLW 972 "$clock at $corner: the constraints with the clock driver pick $pin."
+    }
+    # The driver's edge at each clock port, which the view's session gives
+    # the port as its transition.
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set slew [get_property $source slew_max]
+            puts $picks [format "transition %s %.4f" [get_full_name $source] $slew]
+            utl::info FLW 973 [format "Clock port %s at %s: %.2f ps of slew from the constraints' driver." \
+                [get_full_name $source] $corner $slew]
+        }
     }
     close $picks
     puts "HANDOFF REFERENCE DONE: $design $corner"
@@ -91,16 +101,30 @@ if {[info exists ::env(HANDOFF_REFERENCE_OUT)]} {
 }
 
 set ::handoff_reference {}
+set transitions {}
 if {[info exists ::env(HANDOFF_REFERENCE)]} {
     if {![file readable $::env(HANDOFF_REFERENCE)]} { stop "missing file $::env(HANDOFF_REFERENCE)" }
     set picks [open $::env(HANDOFF_REFERENCE)]
     while {[gets $picks line] >= 0} {
-        if {[llength $line] != 2} { stop "$::env(HANDOFF_REFERENCE): unparsed line '$line'" }
-        lassign $line clock name
-        if {[dict exists $::handoff_reference $clock]} { stop "$::env(HANDOFF_REFERENCE) picks two registers for $clock" }
-        set pin [get_pins -quiet $name]
-        if {[llength $pin] != 1} { stop "$::env(HANDOFF_REFERENCE) names $name, which is no pin here" }
-        dict set ::handoff_reference $clock $pin
+        switch -- [lindex $line 0] {
+            reference {
+                if {[llength $line] != 3} { stop "$::env(HANDOFF_REFERENCE): unparsed line '$line'" }
+                lassign $line - clock name
+                if {[dict exists $::handoff_reference $clock]} { stop "$::env(HANDOFF_REFERENCE) picks two registers for $clock" }
+                set pin [get_pins -quiet $name]
+                if {[llength $pin] != 1} { stop "$::env(HANDOFF_REFERENCE) names $name, which is no pin here" }
+                dict set ::handoff_reference $clock $pin
+            }
+            transition {
+                if {[llength $line] != 3 || ![string is double -strict [lindex $line 2]]} {
+                    stop "$::env(HANDOFF_REFERENCE): unparsed line '$line'"
+                }
+                lassign $line - port slew
+                if {![llength [get_ports -quiet $port]]} { stop "$::env(HANDOFF_REFERENCE) names $port, which is no port here" }
+                dict set transitions $port $slew
+            }
+            default { stop "$::env(HANDOFF_REFERENCE): unparsed line '$line'" }
+        }
     }
     close $picks
     if {![dict size $::handoff_reference]} { stop "$::env(HANDOFF_REFERENCE) picks no register" }
@@ -166,6 +190,26 @@ if {[dict size $::handoff_reference]} {
 }
 set_propagated_clock [all_clocks]
 
+# The view's arcs are tables over the output load only, so the edge at a clock
+# port is fixed when the view is written. Without the driver the port had an
+# ideal edge, which the tree's first stage passes on faster than the driver's:
+# on the engine of run route_engine_15 at SS the output setup checks read up
+# to 10.42 ps more slack through the view than in sign-off (apb_prdata[4],
+# whose pclk port has 175 ps of slew), and with the driver's slew as the
+# port's transition at most 2.13 ps. The driver's delay stays out of the view.
+if {!$keep_driver} {
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set port [get_full_name $source]
+            if {![dict exists $transitions $port]} { stop "no transition of clock port $port from the reference session" }
+            # An undriven port has no slew until it is given one.
+            set slew [get_property $source slew_max]
+            if {$slew != 0} { stop "clock port $port is driven ($slew ps of slew)" }
+            set_input_transition [dict get $transitions $port] [get_ports $port]
+        }
+    }
+}
+
 # The view holds the latency of the tree, not the source's.
 set_clock_latency -source 0 [all_clocks]
 
@@ -177,12 +221,16 @@ sta::set_path_divider $divider
 read_spef $::env(HANDOFF_SPEF)
 sta::set_path_divider /
 
-# An undriven clock port has no slew.
+# A clock port has the driver's edge and no driver.
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
+        set port [get_full_name $source]
         set slew [get_property $source slew_max]
-        utl::info FLW 970 [format "Clock port %s: %.2f ps of slew." [get_full_name $source] $slew]
-        if {!$keep_driver && $slew != 0} { stop "clock port [get_full_name $source] is driven ($slew ps of slew)" }
+        utl::info FLW 970 [format "Clock port %s: %.2f ps of slew." $port $slew]
+        if {$keep_driver} continue
+        if {abs($slew - [dict get $transitions $port]) > 0.01} {
+            stop "clock port $port has $slew ps of slew, not the driver's [dict get $transitions $port] ps"
+        }
     }
 }
 
