@@ -12,9 +12,10 @@ engines. These notes give what the chip needs to place, power, clock, time and t
 and registers are given in the Sunrose-ACL Engine Interface document, and its architecture in the Sunrose-ACL
 Rule-Match Engine specification.
 
-Every figure names the run that made it (records in ``runs/``). Unless marked, figures come from the release 1.0
-run: one ``make signoff`` from a clean checkout with an empty build folder, whose slice is run route_slice_07 and
-whose engine is run route_engine_12 (record ``runs/release_1_0.rst``). The engine's routed database comes from the
+Every figure names the run that made it (records in ``runs/``). Unless marked, figures come from the release 1.1
+run: one ``make signoff`` from a clean checkout with an empty build folder, whose slice is run route_slice_09 and
+whose engine is run route_engine_15 (record ``runs/release_1_1.rst``). The slice of that run repeated the sign-off
+figures of run route_slice_07, the slice of release 1.0. The engine's routed database comes from the
 flow's route ECO stage, which repairs the routed design on its extracted parasitics against constraints read again
 on them, and routes the changed nets again. Section 11 gives the verdicts and lists what is still open.
 
@@ -35,7 +36,7 @@ acl_engine  700 x 222              0.54 to 699.408 x 0.54 to 221.40      155,400
 =========== ====================== ===================================== ================ ==================
 
 The slices stand inside the engine at the places in the following table (lower-left corners of the placed
-outlines, run route_engine_12, which kept the outline of 700 x 222 um and the floorplan). The south row is mirrored
+outlines, run route_engine_15, which kept the outline of 700 x 222 um and the floorplan). The south row is mirrored
 about the x axis (MX, written FS in DEF) so that its ports face the spine. Channels between the slices of a row are
 3.996 um wide.
 
@@ -60,7 +61,7 @@ registers and the synchronizers.
 
 The engine's 277 signal pins stand on three edges, as the following table gives. The spans are pin places from
 the routed layout of run route_engine_03 and have not been measured again. The floorplan checks of run
-route_engine_12 found every one of the 277 pins on its edge.
+route_engine_15 found every one of the 277 pins on its edge.
 
 =========================================================== ===== ======= ===== ==========================
 Pins                                                        Count Edge    Layer Span (um)
@@ -96,8 +97,8 @@ acl_engine  VSS    M9      117           2.0 um, 6 um               vertical at 
 =========== ====== ======= ============= ========================== ===================================
 
 The power layers are used as the following table gives. Signals route on M2 to M6 in the slice and on M2 to M7 in
-the engine, and sign-off found no net above those layers (``routing`` check of runs route_slice_07 and
-route_engine_12). M8 and M9 carry power only. Their straps, 2 um wide with 1 um between a VDD and a VSS strap,
+the engine, and sign-off found no net above those layers (``routing`` check of runs route_slice_09 and
+route_engine_15). M8 and M9 carry power only. Their straps, 2 um wide with 1 um between a VDD and a VSS strap,
 cover the whole engine, so no chip routing is planned across the block.
 
 ====== =============================================== =====================================================
@@ -107,8 +108,8 @@ M1, M2 standard-cell rails along the rows              standard-cell rails outsi
 M4     rails of the SRAMs                              none
 M5     straps every 2.7 um                             straps every 5.4 um outside the slices
 M6     straps every 5.4 um, supply pins                straps every 5.4 um outside the slices
-M7     none                                            straps every 2.7 um, down to the slices' M6 pins (after
-                                                       release 1.0: pairs every 1.35 um over the slices)
+M7     none                                            straps every 2.7 um over the engine's logic; pairs every
+                                                       1.35 um over the slices, down to their M6 pins
 M8     none                                            horizontal straps, 2 um every 6 um for each rail
 M9     none                                            vertical straps, 2 um every 6 um, supply pins
 ====== =============================================== =====================================================
@@ -144,7 +145,7 @@ engine's lower-left corner. It stands in the north row against the spine, betwee
 bumps at (325, 125) (VDD) and (375, 125) (VSS). The engine holds no cell, no placement row and no shape on M1 to M7
 inside it. A placement blockage and routing obstructions on M1 to M7 keep it free, and the rows are cut around it.
 Only the engine's M8 and M9 power straps cross it. ``make checks-engine`` passes its keep-out items on the routed
-engine (run route_engine_12). The monitor itself is placed by the chip.
+engine (run route_engine_15). The monitor itself is placed by the chip.
 
 5 IR drop
 =========
@@ -160,15 +161,16 @@ The drops measured so far are given in the following table.
 ================= ======= ================================= ================== ================== ======================
 Level             Share   Power in the analysis             VDD                VSS                Run
 ================= ======= ================================= ================== ================== ======================
-slice             0.5%    40.2 mW, SRAMs with 1.75 mW added 0.243% (1.70 mV)   0.248% (1.74 mV)   route_slice_07
+slice             0.5%    40.2 mW, SRAMs with 1.75 mW added 0.243% (1.70 mV)   0.248% (1.74 mV)   route_slice_09
 slice, before     0.5%    40.2 mW, SRAMs with 1.75 mW added 0.39% (2.71 mV)    0.42% (2.94 mV)    route_slice_04
-engine            1.9%    327.45 mW, slices at 40.23 mW     1.310% (9.17 mV)   1.412% (9.89 mV)   route_engine_12
+engine            1.9%    327.45 mW, slices at 40.23 mW     1.090% (7.63 mV)   1.125% (7.88 mV)   route_engine_15
+engine, rel. 1.0  1.9%    327.45 mW, slices at 40.23 mW     1.310% (9.17 mV)   1.412% (9.89 mV)   route_engine_12
 engine, before    1.9%    327.45 mW, slices at 40.24 mW     1.310% (9.17 mV)   1.413% (9.89 mV)   route_engine_08
 engine, old grid  1.9%    341 mW, slices included           3.06%              3.21%              route_engine_01
 ================= ======= ================================= ================== ================== ======================
 
-The slice's figures come from its sign-off on the layout of run route_slice_07 (equal to those of run
-route_slice_06), with 1.75 mW added to each SRAM.
+The slice's figures come from its sign-off on the layout of run route_slice_09 (equal to those of runs
+route_slice_06 and route_slice_07), with 1.75 mW added to each SRAM.
 In run route_slice_04 the worst point on both rails was the clock buffer of the lane B SRAM column
 (``sram_clock_buffer_b``, at x 113.2 um, with y 50.8 um on VDD and 50.5 um on VSS), at the end of a row beside the
 macro's halo, where the rails are fed from one side. The flow now centres each column buffer on the nearest pair of
@@ -177,58 +179,55 @@ is a cluster of read-clock leaf buffers beside the comparator ``u_cmp_a1`` at x 
 percentile unchanged at 0.117%. The layout of run route_slice_03 with 2.2 mW added drew 42.0 mW and dropped the
 same 0.39% and 0.42% as route_slice_04, so the SRAMs' own current does not set the slice's drop.
 
-The sign-off of run route_engine_12 counted each slice at the 40.23 mW of its own run and gave the engine 327.45 mW.
-Its worst point on both rails lies over slice 7 (``u_slice7``, at x 597.35 um, with y 169.77 um on VDD and 169.38 um
-on VSS), at 1.310% (9.17 mV) on VDD and 1.412% (9.89 mV) on VSS, within the engine's share of 1.9%; the 99th
-percentile over every pin is 0.483% on VDD and 0.406% on VSS. The hot-spot report of the same run puts the next
-worst points at the same height over slices 1, 3 and 5, at 7.5 to 9.3 mV, and no cell of the engine's own in any
-region above 80% of the worst. Each slice appears in sign-off's voltage file as one point, near its centre, so the
-map shows nothing else of the area over a slice.
-
-The north slices drop more than the south ones (7.5 to 9.9 mV against 3.8 to 6.8 mV at those points). Their grids
-over the slices are alike: each slice has 1,045 (VDD) or 1,064 (VSS) via stacks from M7 down to its M6 pins, in
-both rows (counted on run route_engine_08's database). What differs is the bump map. The south slices lie under
-the rows at y = 25 and 75 um, whose footprints fall wholly on them, and their outer edge is 25 um from a row. The
-north slices start at y = 120 um, so the footprints of the row at y = 125 um stand partly over the spine, and no row
-covers the north slices' outer 37 um. So 52 to 58 source points of each rail lie over a north slice, against 66
-over a south slice (read from sign-off's source list).
+The sign-off of run route_engine_15 counted each slice at the 40.23 mW of its own run and gave the engine 327.45 mW.
+Its worst point on VDD lies over slice 1 (``u_slice1``, at x 102.62 um, y 169.77 um) at 1.090% (7.63 mV), and on
+VSS over slice 7 (``u_slice7``, at x 597.35 um, y 169.38 um) at 1.125% (7.88 mV), within the engine's share of
+1.9%. The hot-spot report of the same run puts the next worst VSS points at the same height over slices 3, 1 and 5,
+at 7.16, 7.09 and 6.74 mV, and no cell of the engine's own in any region above 80% of the worst. Each slice appears
+in sign-off's voltage file as one point, near its centre, so the map shows nothing else of the area over a slice.
 
 Sign-off's analysis takes each slice's current in at the middle of each of the slice's M6 supply pins, that is
-along one line through the slice's middle, and in run route_engine_12 57 to 82% of a slice's 57.5 mA went up the
-two M7 straps nearest that line (sign-off's current file). The south slices' middles (x 115.63 to 578.30 um) lie
-under the footprints of bump columns, and the north slices' middles (x 102.62 to 597.35 um) between them, so the
-north slices' current crosses 12 to 18 um of M8 to a bump. After release 1.0, commit ac0096b gave the slices' own
-part of the engine grid M7 strap pairs every 1.35 um (0.544 um wide, 0.131 um apart), twice the core's density.
-One ``make signoff`` from an empty build folder on that commit (run route_engine_13, with the slice as run
-route_slice_08, whose figures equal route_slice_07's) gave the following drops; its engine missed setup by 5.20 ps,
-so it is not a release. A second round of the route ECO on its routed database (trial run route_engine_14) passed
-the engine's sign-off with the same drops, but not in one ``make signoff`` from an empty build folder.
+along one line through the slice's middle, and in run route_engine_12 (release 1.0) 57 to 82% of a slice's 57.5 mA
+went up the two M7 straps nearest that line (sign-off's current file), for a worst of 1.310% (9.17 mV) on VDD and
+1.412% (9.89 mV) on VSS, over slice 7, and a 99th percentile over every pin of 0.483% and 0.406%. The south slices'
+middles (x 115.63 to 578.30 um) lie under the footprints of bump columns, and the north slices' middles (x 102.62 to
+597.35 um) between them, so the north slices' current crosses 12 to 18 um of M8 to a bump. The bump map also puts
+fewer source points over a north slice, 52 to 58 of each rail against 66 over a south slice, since the footprints
+of the row at y = 125 um stand partly over the spine and no row covers the north slices' outer 37 um (read from
+sign-off's source list). The grids over both rows are alike: each slice had 1,045 (VDD) or 1,064 (VSS) via stacks
+from M7 down to its M6 pins (counted on run route_engine_08's database).
+
+Release 1.1 gives the slices' own part of the engine grid M7 strap pairs every 1.35 um (0.544 um wide, 0.131 um
+apart), twice the core's density, found by the grid's query of the slice instances (commit ac0096b). The drops
+before and after are given in the following table.
 
 ================= =============================== ================== ================== ======================
 Level             Power in the analysis           VDD                VSS                Run
 ================= =============================== ================== ================== ======================
+engine, new grid  327.45 mW, slices at 40.23 mW   1.090% (7.63 mV)   1.125% (7.88 mV)   route_engine_15
 engine, new grid  327.45 mW, slices at 40.23 mW   1.090% (7.63 mV)   1.125% (7.88 mV)   route_engine_13
-engine, release   327.45 mW, slices at 40.23 mW   1.310% (9.17 mV)   1.412% (9.89 mV)   route_engine_12
+engine, old grid  327.45 mW, slices at 40.23 mW   1.310% (9.17 mV)   1.412% (9.89 mV)   route_engine_12
 ================= =============================== ================== ================== ======================
 
-Its 99th percentile is 0.381% on VDD and 0.331% on VSS (0.483% and 0.406% in route_engine_12). The four north
-slices' points remain the worst (6.7 to 7.9 mV, against 3.3 to 4.4 mV in the south). Moving the north slices under
-bump columns would change the floorplan and was not done.
+The 99th percentile with the new grid is 0.381% on VDD and 0.331% on VSS (run route_engine_13, whose grid and drops
+equal route_engine_15's). The four north slices' points remain the worst (6.7 to 7.9 mV, against 3.3 to 4.4 mV in
+the south). Moving the north slices under bump columns would change the floorplan and was not done.
 Run route_engine_01 had the slices' power on a grid with M8 and M9 straps every 10 um and M7 straps every 5.4 um,
 and its worst points were at the middle of the north slices. The present grid has those straps every 6 um and
-2.7 um.
+2.7 um over the engine's own logic.
 
-The drops of the two levels add at the worst slice. On VSS, the worse rail, the engine's 1.412% (route_engine_12)
-and the slice's own 0.248% (route_slice_07) come to (1.412% + 0.248%) x 1.25 = 2.08% at 1.25 times the virus's
-power, against the limit of 3%. VDD comes to (1.310% + 0.243%) x 1.25 = 1.94% in the same way. With the new grid
-(route_engine_13, route_slice_08) they come to (1.125% + 0.248%) x 1.25 = 1.72% on VSS and (1.090% + 0.243%) x 1.25 =
-1.67% on VDD. The worst points of the two levels are added as if they coincided, so the figures err high.
+The drops of the two levels add at the worst slice. On VSS, the worse rail, the engine's 1.125% (route_engine_15)
+and the slice's own 0.248% (route_slice_09) come to (1.125% + 0.248%) x 1.25 = 1.72% at 1.25 times the virus's
+power, against the limit of 3%. VDD comes to (1.090% + 0.243%) x 1.25 = 1.67% in the same way. Release 1.0's grid
+came to 2.08% on VSS and 1.94% on VDD. The worst points of the two levels are added as if they coincided, so the
+figures err high.
 
-The IR maps in ``runs/img/`` are those of the layout of run route_slice_07 (``ir_slice_VDD.png`` and
-``ir_slice_VSS.png``), of run route_slice_04 before the change (``ir_slice_04_VDD.png`` and ``ir_slice_04_VSS.png``),
-of the trial run route_slice_05 (``ir_slice_05_VDD.png`` and ``ir_slice_05_VSS.png``), of
-run route_engine_12 with the slices' power (``ir_engine_VDD.png`` and ``ir_engine_VSS.png``) and of run
-route_engine_13 with the new grid (``ir_engine_13_VDD.png`` and ``ir_engine_13_VSS.png``).
+The IR maps in ``runs/img/`` are those of the layout of run route_slice_09 (``ir_slice_VDD.png`` and
+``ir_slice_VSS.png``, equal byte for byte to route_slice_07's), of run route_slice_04 before the column-buffer change
+(``ir_slice_04_VDD.png`` and ``ir_slice_04_VSS.png``), of the trial run route_slice_05 (``ir_slice_05_VDD.png`` and
+``ir_slice_05_VSS.png``), of run route_engine_15 with the slices' power (``ir_engine_VDD.png`` and
+``ir_engine_VSS.png``), of run route_engine_13 (``ir_engine_13_VDD.png`` and ``ir_engine_13_VSS.png``) and of run
+route_engine_12 on the old grid (``ir_engine_12_VDD.png`` and ``ir_engine_12_VSS.png``).
 
 6 Clocks
 ========
@@ -255,27 +254,27 @@ and no clock is generated or divided inside.
 ----------------------------
 
 The insertion delay of each clock, from its pin to the mean arrival at the engine's port registers, is given in the
-following table (run route_engine_12, sign-off, equal in both modes). Port skew is the largest distance of a port
+following table (run route_engine_15, sign-off, equal in both modes). Port skew is the largest distance of a port
 register's clock arrival from that mean.
 
 ======== ======= =============== =============== =============== ==============================
 Clock    Corner  Insertion (ps)  Port skew (ps)  Port registers  Limit of the port skew
 ======== ======= =============== =============== =============== ==============================
-``clk``  SS      599.6           45.1            171             50 ps in ``func``
-``clk``  TT      445.8           29.9            171             50 ps in ``func``
-``clk``  FF      357.8           22.1            171             50 ps in ``func``
-``pclk`` SS      257.5           47.8            258             500 ps
-``pclk`` TT      182.3           38.5            258             500 ps
-``pclk`` FF      141.6           32.0            258             500 ps
+``clk``  SS      593.7           47.9            171             50 ps in ``func``
+``clk``  TT      440.8           32.3            171             50 ps in ``func``
+``clk``  FF      353.3           24.0            171             50 ps in ``func``
+``pclk`` SS      258.1           48.9            258             500 ps
+``pclk`` TT      182.3           39.4            258             500 ps
+``pclk`` FF      141.2           32.9            258             500 ps
 ======== ======= =============== =============== =============== ==============================
 
-The skew over the engine's own ``clk`` registers is 226.2 ps (sign-off's ``clock_skew_ns``, run route_engine_12),
-and the worst clock pin has 47.2 ps of slew at TT, against 60 ps. Inside the slices, flat timing of both levels'
-routed netlists gives 92.3 ps of skew across all 53,480 slice flip-flops at SS and 57.6 ps at FF, against the
+The skew over the engine's own ``clk`` registers is 236.0 ps (sign-off's ``clock_skew_ns``, run route_engine_15),
+and the worst clock pin has 42.0 ps of slew at TT, against 60 ps. Inside the slices, flat timing of both levels'
+routed netlists gives 93.4 ps of skew across all 53,480 slice flip-flops at SS and 58.8 ps at FF, against the
 specification's 100 ps (``make flat-timing`` in the release run).
 
-The slice's clock figures are given in the following table (run route_slice_07). Its sign-off drives the ``clk``
-pin with a BUFx2 and measures the mean arrival at its 359 port registers, while its timing-view sessions leave the
+The slice's clock figures are given in the following table (run route_slice_09, equal to route_slice_07's). Its
+sign-off drives the ``clk`` pin with a BUFx2 and measures the mean arrival at its 359 port registers, while its timing-view sessions leave the
 pin undriven and write the mean arrival at all its registers, against which the engine's trunk balances its own
 leaves. Sign-off gives 56.6 ps of skew over all the slice's registers (``clock_skew_ns``), and the worst register
 clock pin has 20.5 ps of slew at TT, against 60 ps.
@@ -298,8 +297,8 @@ Every port budget is counted from the mean clock arrival at the engine's port re
 port register whose arrival lies nearest that mean at every corner, so a chip that meets the budgets must deliver
 its own launch and capture clocks at that time, which is the insertion delay of section 6.2 after the engine's
 clock pin. The register is picked when the constraints are read, so sign-off picks it on the routed design. At SS
-it is ``u_tag_relay/relay_data[26]`` at 599.9 ps on ``clk`` and ``u_apb_regs/g_stage[5].value[8]`` at 258.6 ps on
-``pclk`` (run route_engine_12). The budgets are given in the following table, as the outside share of the cycle
+it is ``u_result_merge/merge_tag[18]`` at 596.1 ps on ``clk`` and ``u_apb_regs/g_stage[3].value[8]`` at 258.6 ps
+on ``pclk`` (run route_engine_15). The budgets are given in the following table, as the outside share of the cycle
 (maximum) and the earliest outside change (minimum).
 
 ======================================================= ========= =========== ============ ============
@@ -323,11 +322,11 @@ without clock latency and without a hold check. The paths between ``clk`` and ``
 10 ns.
 
 Timing uses 5% on-chip variation on cells and nets, early and late, and 10% on the SRAM, whose Liberty is typical
-only. The ports in the route_engine_12 sign-off in ``func`` had these worst slacks: input setup +25.8 ps at SS
-(``scan_in[13]`` into slice 6), output setup +48.8 ps at SS (``scan_out[15]``), input hold +16.3 ps at FF
-(``scan_in[17]``), and output hold +55.8 ps at FF (``key_ready``). Flat timing of both levels in the release run
-leaves +6.8 ps of setup at SS in ``func`` on the ``res_ready`` path into the result queue, and +5.8 ps of hold at FF
-inside a slice (+8.8 ps on ``cmd_write_sel`` into the slices).
+only. The ports in the route_engine_15 sign-off in ``func`` had these worst slacks: input setup +27.2 ps at SS
+(``res_ready``), output setup +64.1 ps at SS (``scan_out[3]``), input hold +16.2 ps at FF (``apb_pwdata[23]``), and
+output hold +52.6 ps at FF (``key_ready``). Flat timing of both levels in the release run leaves +7.7 ps of setup at
+SS in ``func`` on the ``res_ready`` path into the result queue, and +5.9 ps of hold at FF inside a slice (+10.3 ps on
+``cmd_write_sel`` into the slices).
 
 7.2 Drivers and loads
 ---------------------
@@ -338,13 +337,15 @@ The views and sign-off assume the drivers and loads of the following table at ev
 Block           Inputs                                       Outputs
 =============== ============================================ ==============================================
 acl_engine      driven by ``BUFx2_ASAP7_75t_R``, clock pins  5 fF load
-                included
+                included; the timing views take that
+                driver's edge at ``clk`` and ``pclk``
+                without its delay
 acl_slice       driven by ``BUFx2_ASAP7_75t_R``; ``clk``     5 fF load
                 without a driver in the timing views
 =============== ============================================ ==============================================
 
 No port of the engine meets logic without a buffer between, as sign-off's ``port_buffers`` item found (run
-route_engine_12). A driver weaker than BUFx2 or a load above 5 fF is outside what was timed.
+route_engine_15). A driver weaker than BUFx2 or a load above 5 fF is outside what was timed.
 
 The slice ports face the engine's spine registers. Their budget is 600 ps of the cycle for the engine's side in
 ``func`` and 5 ns in ``shift``, with the same drivers and loads (the specification, section 8.2).
@@ -378,7 +379,7 @@ internal resets follow the pins in test.
 
 The write handshake crosses between the domains through four two-flop synchronizers (the request into ``clk``, and
 the acknowledge, BUSY and ENGINE_READY into ``pclk``), and its 219 bits of staging data cross as qualified data.
-Sign-off's ``crossings`` check lists 227 crossings, every one of them declared (run route_engine_12).
+Sign-off's ``crossings`` check lists 227 crossings, every one of them declared (run route_engine_15).
 
 9 Test
 ======
@@ -389,7 +390,7 @@ Sign-off's ``crossings`` check lists 227 crossings, every one of them declared (
 Every flip-flop is an SDFHx1 scan flip-flop except the 12 synchronizer stages (four of the reset synchronizers and
 eight of the handshake). The engine has 19 chains with 57,796 scan flip-flops, as the following table gives. Each
 chain has one clock. The counts come from the scan flush of the final netlists (``make scan-flush-engine``, run
-route_engine_12), which shifted a pattern through every chain and passed.
+route_engine_15), which shifted a pattern through every chain and passed.
 
 ========== ============ ========= ============ ==================================================
 Chain      Clock        Through   Length       Output after shifting in
@@ -412,7 +413,7 @@ location after the clock tree, leaf by leaf, so that shift paths rarely join reg
 In the ``shift`` mode ``scan_en`` = 1 and ``test_mode`` = 1, and both clocks run at 100 MHz. Every scan flip-flop
 then takes its scan input, every clock gate is held open, and the reset pins bypass their synchronizers. The longest
 chain takes 3,343 cycles, 33.4 us, to load. Sign-off times ``shift`` at every corner, with a worst setup slack of
-+782.6 ps on the engine (run route_engine_12) and +4.67 ns on the slice (run route_slice_07). In ``func`` both pins
++773.6 ps on the engine (run route_engine_15) and +4.67 ns on the slice (run route_slice_09). In ``func`` both pins
 are 0. The capture of a test pattern (``scan_en`` = 0 with ``test_mode`` = 1) is not a sign-off mode and has not
 been timed.
 
@@ -447,8 +448,10 @@ File                Level                         Corner or mode        Written 
 GDS                 slice; engine with the eight  none                  flow's final stage (``6_final.gds``)
                     slices merged
 LEF abstract        slice, engine                 none                  ``write_abstract_lef`` on the routed database
-Liberty             slice, engine                 slow, typical, fast   ``write_timing_model``, one session a corner,
-                                                                        without a driver on the clock pin
+Liberty             slice, engine                 slow, typical, fast   ``write_timing_model``, one session a corner;
+                                                                        the engine's with the driver's edge and
+                                                                        without its delay at the clock pins, the
+                                                                        slice's without a driver
 Verilog netlist     slice, engine                 none                  flow's final stage (``6_final.v``)
 SPEF                slice, engine                 SS, TT, FF            extraction with the kit's RC rules, as the
                                                                         manifest names it
@@ -467,16 +470,35 @@ of RC rules for the slow and the fast corner, so they are identical. The mode SD
 sign-off's ``at_mean_arrival`` procedure, which picks the port register nearest the mean clock arrival at every
 corner, and sign-off writes the resolved constraints, with that register's pin named, as ``effective.sdc`` of each
 mode and corner. The engine's GDS holds the slices' GDS, so it must be merged from the slice GDS that the slice's
-sign-off judged, which sign-off's ``levels`` check confirmed for run route_engine_12.
+sign-off judged, which sign-off's ``levels`` check confirmed for run route_engine_15.
 
-The slow engine view is read back against sign-off at SS with a tolerance of 10 ps (``make handoff-readback``).
-The port delays of the views count from the reference registers that the constraints pick with the clock ports'
-driver in place, as sign-off reads them, in a session of its own before each view's session; without the driver
-another register can lie nearest the mean arrival. On the hand-off files of the release run (run route_engine_12),
-the read-back passes: the ``clk`` reference arrives 587.3 ps after the clock pin through the view against 599.9 ps in
-sign-off, ``pclk`` 256.2 against 258.6 ps, and the 64 output setup (at most 9.15 ps apart) and 64 output hold
-checks that it judges pass. Its two planted faults, the fast view handed over as the slow one and a slow view
-written with the driver on the clock ports, are rejected (``make handoff-readback-negative``, same run).
+The engine's views are read back against sign-off at SS, TT and FF with a tolerance of 10 ps (``make
+handoff-readback``). The port delays of the views count from the reference registers that the constraints pick with
+the clock ports' driver in place, as sign-off reads them, in a session of its own before each view's session;
+without the driver another register can lie nearest the mean arrival. The same session measures the driver's edge
+at each clock port, and the view's session gives the undriven port that edge as its transition: a view's arcs from
+a clock pin are tables over the output load only, so they keep the edge the port had when the view was written. The
+views assume the following edges at the engine's clock pins (run route_engine_15); a chip clock with a slower edge
+is later inside the engine than the views give.
+
+====== ============ =============
+Corner ``clk`` (ps) ``pclk`` (ps)
+====== ============ =============
+SS     58.07        175.37
+TT     37.23        110.71
+FF     26.12        75.02
+====== ============ =============
+
+On the hand-off files of the release build (run route_engine_15, views of commit 9144d05), the read-back passes at
+all three corners. The 64 output setup checks that it judges stand within 2.13 ps of sign-off at SS
+(``apb_prdata[4]``), 4.32 ps at TT and 3.95 ps at FF; with the ideal edge of the earlier views, ``apb_prdata[4]``
+stood 10.42 ps from sign-off at SS, and the read-back failed in the release run's own ``make signoff``. The 64
+output hold checks read up to 26.2 ps more slack through the view than in sign-off, since a view has one (latest)
+arc from each clock. Through the view the ``clk`` reference register arrives 598.8 ps after the clock pin against
+596.1 ps in sign-off, and ``pclk``'s 275.2 against 258.6 ps: the read-back's driver into the view's lumped pin
+capacitance is slower than sign-off's into the port's wire. Its two planted faults, the fast view handed over as the
+slow one and a slow view written with the driver on the clock ports, are rejected (``make
+handoff-readback-negative``, same build).
 
 11 Estimates and open items
 ===========================
@@ -495,29 +517,32 @@ switching activity               From a simulation without cell delays, so glitc
 parasitics                       One set of RC rules serves every corner.
 LVS                              The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the cells'
                                  pins and extracted no device.
-DRC                              The deck ran on a sample of windows (36 of the slice's 176 in run route_slice_07,
-                                 322 of the engine's 1,610 in run route_engine_12), and rules that stock blocks
+DRC                              The deck ran on a sample of windows (36 of the slice's 176 in run route_slice_09,
+                                 322 of the engine's 1,610 in run route_engine_15), and rules that stock blocks
                                  break too were not judged.
 ================================ ==================================================================================
 
-The release 1.0 run, one ``make signoff`` from a clean checkout of commit 50127e5 with an empty build folder
-(3 h 10 min at 8 threads), gave ``SIGNOFF PASS`` at both levels: the slice (run route_slice_07) with 28 checks passed
-and the engine (run route_engine_12) with 29, and every project check of the run passed, 22 steps in all (floorplan
-checks of both levels, scan flush, IR maps and hot-spot reports, flat timing at SS and FF in both modes, the
-four-state reset simulation, the hand-off views and their read-back, each with its planted faults). Flat timing
-leaves +6.8 ps of setup at SS in ``func`` and +5.8 ps of hold at FF. ``signoff run --release`` passed at both
-levels (slice 29 checks, engine 30; record ``runs/release_1_0.rst``). The items still open are given in the following table.
+The release 1.1 run, one ``make signoff`` from a clean checkout of commit a179ee3 with an empty build folder (4 h 28
+min at 8 threads), gave ``SIGNOFF PASS`` at both levels: the slice (run route_slice_09) with 28 checks passed and
+the engine (run route_engine_15) with 29. 21 of the run's 22 project checks passed (floorplan checks of both levels,
+scan flush, IR maps and hot-spot reports, flat timing at SS and FF in both modes, the four-state reset simulation,
+the hand-off views and the read-back's planted faults); the hand-off read-back failed, and with the views of commit
+9144d05 it passed on the same build (section 10). Flat timing leaves +7.7 ps of setup at SS in ``func`` and +5.9 ps
+of hold at FF. ``signoff run --release`` passed at both levels (slice 29 checks, engine 30; record
+``runs/release_1_1.rst``). Release 1.0 (commit 50127e5, runs route_slice_07 and route_engine_12, record
+``runs/release_1_0.rst``) had the same slice; its engine differed in the grid over the slices and so in its IR drop,
+in its routing and timing (+23.49 ps setup, +14.28 ps hold) and in the views' clock edges. The items still open are
+given in the following table.
 
 ================== ================================================================================================
 Item               State
 ================== ================================================================================================
+read-back in one   The mended read-back passed on the release build after its ``make signoff``; no
+``make signoff``   ``make signoff`` from an empty build folder has run with it.
 engine IR hot      The engine's worst points are where sign-off feeds the slices' power into the grid, at the
-spots              slices' middles (1.310% VDD, 1.412% VSS in route_engine_12), worst over the north slices, whose
-                   middles fall between bump columns (section 5). Denser M7 over the slices (after release 1.0,
-                   run route_engine_13) gave 1.090% and 1.125%, in a run that missed setup by 5.20 ps; a second
-                   ECO round passed sign-off on it (trial run route_engine_14). That grid is not in a
-                   release.
-read-back corners  The hand-off views are read back against sign-off at the slow corner only. In run
-                   route_engine_13 two ``pclk`` output setup checks stood 10.41 and 10.13 ps from sign-off, against
-                   the read-back's 10 ps; the cause was not traced.
+spots              slices' middles, worst over the north slices, whose middles fall between bump columns (section
+                   5): 1.090% VDD and 1.125% VSS with the denser M7 of release 1.1, against 1.310% and 1.412% in
+                   release 1.0. Moving the north slices under bump columns was not done.
+slice views        The slice's timing views, which the engine's flow and sign-off read, are still written with an
+                   ideal edge at the slice's ``clk`` pin; flat timing of both levels checks across that boundary.
 ================== ================================================================================================

@@ -442,8 +442,10 @@ engine      1.9%       327 mW, eight slices included   bumps, M9, M8 and M7 stra
 total       2.4%
 =========== ========== =============================== ==================================================
 
-At 40.2 mW the slice drops 0.243% on VDD and 0.248% on VSS (sign-off of runs route_slice_06 and route_slice_07,
-the release run, with 1.75 mW added to each macro), which leaves 0.25% of its share. Before its SRAM column clock buffers were centred on the M5
+At 40.2 mW the slice drops 0.243% on VDD and 0.248% on VSS (sign-off of runs route_slice_06, route_slice_07 and
+route_slice_09, the release 1.1 run, with 1.75 mW added to each macro), which leaves 0.25% of its share. The engine
+drops 1.090% on VDD and 1.125% on VSS (run route_engine_15), so the worst slice's combined drop at 1.25 times the
+virus is 1.72%, against 3%. Before its SRAM column clock buffers were centred on the M5
 supply straps, it dropped 0.39% and 0.42% (runs route_slice_03 and route_slice_04). Both levels' measured drops are listed with the integration notes
 (Sunrose-ACL Integration Notes, section 5).
 

@@ -282,3 +282,23 @@ global routing, DRC the count of sign-off's deck. Areas are standard-cell areas 
      - 0
      - 0
      - 3,409
+   * - route_slice_09 (release 1.1)
+     - slice
+     - GDS from an empty folder in one ``make signoff`` on commit a179ee3, whole sign-off, SIGNOFF PASS (figures
+       equal to route_slice_07's); ``--release`` PASS
+     - +74.4
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 4,626
+   * - route_engine_15 (release 1.1)
+     - engine
+     - GDS from an empty folder in the same ``make signoff``, two ECO rounds, whole sign-off, SIGNOFF PASS; IR
+       1.090% VDD, 1.125% VSS; ``--release`` PASS
+     - +21.3
+     - 0
+     - +15.2
+     - 0
+     - 0
+     - 3,409

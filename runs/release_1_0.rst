@@ -6,6 +6,9 @@
 Release 1.0: route_slice_07 and route_engine_12, from an empty folder
 =====================================================================
 
+Release 1.1 (``runs/release_1_1.rst``) supersedes this release; this record is kept as it was made, but for this
+note and the names of the IR maps below.
+
 ``SIGNOFF_FLAGS=--record make signoff`` in a fresh clone of commit 50127e5 with an empty ``build/`` (a link to an
 empty cache folder), at 8 threads, from 07:47:11 to 10:57:50 UTC: 3 h 10 min 39 s (11,439 s). The slice of this run
 is called ``route_slice_07`` and its engine ``route_engine_12`` in the other records. The log's steps, as
@@ -99,8 +102,9 @@ all levels' cells (sign-off ``levels``)          209,278
 ================================================ ==================================================
 
 Layout pictures ``runs/img/slice_route.png``, ``engine_route.png`` and ``engine_route_small.png`` (``make images``)
-and IR maps ``runs/img/ir_slice_*.png`` and ``ir_engine_*.png`` (``make ir-map-slice``, ``make ir-map-engine``) come
-from this run.
+and IR maps ``runs/img/ir_slice_*.png`` and ``ir_engine_*.png`` (``make ir-map-slice``, ``make ir-map-engine``) came
+from this run. Release 1.1 (``runs/release_1_1.rst``) has since replaced the engine's pictures and IR maps; this
+run's engine IR maps are kept as ``runs/img/ir_engine_12_VDD.png`` and ``ir_engine_12_VSS.png``.
 
 Open at release
 ===============

@@ -143,7 +143,7 @@ south slices' points drop 3.28 to 4.40 mV (VDD) and 3.85 to 4.33 mV (VSS). Aroun
 and south rows still differ by the bump alignment above, which the grid change does not address.
 
 IR maps from sign-off's voltage files (``make ir-map-engine``, ``scripts/ir_map.py``; each map scaled to its own
-worst point): ``img/ir_engine_VDD.png`` and ``img/ir_engine_VSS.png`` before (``route_engine_12``),
+worst point): ``img/ir_engine_12_VDD.png`` and ``img/ir_engine_12_VSS.png`` before (``route_engine_12``),
 ``img/ir_engine_13_VDD.png`` and ``img/ir_engine_13_VSS.png`` after.
 
 Combined drop at the worst slice, at 1.25 times the virus's power, against 3%: VSS (1.125% + 0.248%) x 1.25 =

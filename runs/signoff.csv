@@ -1,19 +1,19 @@
 name,figure,value
 acl_engine,bench_latency_cycles,68
 acl_engine,bench_lookups_per_us,53.571
-acl_engine,cell_area_um2,3409.71
+acl_engine,cell_area_um2,3409.43
 acl_engine,core_area_um2,154352
 acl_engine,die_area_um2,155400
 acl_engine,excepted_endpoints,916
 acl_engine,exceptions,16
-acl_engine,hold_slack_ns,0.014283
+acl_engine,hold_slack_ns,0.015168
 acl_engine,max_delays_ns,1
 acl_engine,period_ns,1
-acl_engine,power_mw,327.45
-acl_engine,setup_slack_ns,0.02349
+acl_engine,power_mw,327.447
+acl_engine,setup_slack_ns,0.021272
 acl_engine,synth_cells,18425
 acl_engine,timed_endpoints,22756
-acl_engine,wire_length_um,463727
+acl_engine,wire_length_um,463624
 acl_slice,bench_latency_cycles,68
 acl_slice,bench_lookups_per_us,53.571
 acl_slice,cell_area_um2,4625.62
