@@ -182,7 +182,10 @@ Open at release
   south); moving them under bump columns is a floorplan change that was not made.
 - The route ECO's first round estimates its changed nets with wire load models (``EST-0027``); in this run it read
   +21.02 ps where the routed result was -5.20 ps, and the second round repaired that. The estimate was not mended.
-  Round 2 counted none of its 10 nets as having had a wire; not traced (routing and lvs passed).
+  Round 2 counted none of its 10 nets as having had a wire, though its input database (``eco/round_1.odb``) has
+  a wire on every one of its 24,091 signal nets of two or more pins (counted after the run), so the 8 nets among the
+  10 that were not new lost their wires inside the round, before the count; not traced further (routing and lvs
+  passed).
 - Hold repair at global routing inserted 1,000 buffers (513 in release 1.0); the cause was not traced.
 - The slice's timing views, which the engine's flow and sign-off read, are still written with an ideal edge at the
   slice's ``clk`` pin; flat timing of both levels (above) is the check across that boundary.
