@@ -15,7 +15,9 @@ Rule-Match Engine specification.
 Every figure names the run that made it (records in ``runs/``). Unless marked, figures come from the release 1.1
 run: one ``make signoff`` from a clean checkout with an empty build folder, whose slice is run route_slice_09 and
 whose engine is run route_engine_15 (record ``runs/release_1_1.rst``). The slice of that run repeated the sign-off
-figures of run route_slice_07, the slice of release 1.0. The engine's routed database comes from the
+figures of run route_slice_07, the slice of release 1.0. A second ``make signoff`` from an empty build folder, on
+commit 74b8ea8 (the same code as the views' commit 9144d05), repeated those sign-off figures as runs route_slice_10 and
+route_engine_16 and passed all its steps, the hand-off read-back among them. The engine's routed database comes from the
 flow's route ECO stage, which repairs the routed design on its extracted parasitics against constraints read again
 on them, and routes the changed nets again. Section 11 gives the verdicts and lists what is still open.
 
@@ -498,7 +500,8 @@ arc from each clock. Through the view the ``clk`` reference register arrives 598
 596.1 ps in sign-off, and ``pclk``'s 275.2 against 258.6 ps: the read-back's driver into the view's lumped pin
 capacitance is slower than sign-off's into the port's wire. Its two planted faults, the fast view handed over as the
 slow one and a slow view written with the driver on the clock ports, are rejected (``make
-handoff-readback-negative``, same build).
+handoff-readback-negative``, same build). In the second ``make signoff`` (runs route_slice_10 and route_engine_16,
+commit 74b8ea8) the hand-off, the read-back and its planted faults passed as steps of the run itself, with the figures of the table above to the hundredth of a ps.
 
 11 Estimates and open items
 ===========================
@@ -527,7 +530,9 @@ min at 8 threads), gave ``SIGNOFF PASS`` at both levels: the slice (run route_sl
 the engine (run route_engine_15) with 29. 21 of the run's 22 project checks passed (floorplan checks of both levels,
 scan flush, IR maps and hot-spot reports, flat timing at SS and FF in both modes, the four-state reset simulation,
 the hand-off views and the read-back's planted faults); the hand-off read-back failed, and with the views of commit
-9144d05 it passed on the same build (section 10). Flat timing leaves +7.7 ps of setup at SS in ``func`` and +5.9 ps
+9144d05 it passed on the same build (section 10). A second ``make signoff`` from an empty build folder on commit
+74b8ea8 (runs route_slice_10 and route_engine_16, 4 h 23 min) passed all 22 of its 22 steps with the same sign-off figures,
+and ``signoff run --release`` passed again at both levels on its build. Flat timing leaves +7.7 ps of setup at SS in ``func`` and +5.9 ps
 of hold at FF. ``signoff run --release`` passed at both levels (slice 29 checks, engine 30; record
 ``runs/release_1_1.rst``). Release 1.0 (commit 50127e5, runs route_slice_07 and route_engine_12, record
 ``runs/release_1_0.rst``) had the same slice; its engine differed in the grid over the slices and so in its IR drop,
@@ -537,8 +542,6 @@ given in the following table.
 ================== ================================================================================================
 Item               State
 ================== ================================================================================================
-read-back in one   The mended read-back passed on the release build after its ``make signoff``; no
-``make signoff``   ``make signoff`` from an empty build folder has run with it.
 engine IR hot      The engine's worst points are where sign-off feeds the slices' power into the grid, at the
 spots              slices' middles, worst over the north slices, whose middles fall between bump columns (section
                    5): 1.090% VDD and 1.125% VSS with the denser M7 of release 1.1, against 1.310% and 1.412% in

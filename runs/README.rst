@@ -302,3 +302,23 @@ global routing, DRC the count of sign-off's deck. Areas are standard-cell areas 
      - 0
      - 0
      - 3,409
+   * - route_slice_10 (release 1.1, second run)
+     - slice
+     - GDS from an empty folder in one ``make signoff`` on commit 74b8ea8, whole sign-off, SIGNOFF PASS (figures
+       equal to route_slice_09's); ``--release`` PASS
+     - +74.4
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 4,626
+   * - route_engine_16 (release 1.1, second run)
+     - engine
+     - GDS from an empty folder in the same ``make signoff``, two ECO rounds, whole sign-off, SIGNOFF PASS (figures
+       equal to route_engine_15's); hand-off read-back passed in the run; ``--release`` PASS
+     - +21.3
+     - 0
+     - +15.2
+     - 0
+     - 0
+     - 3,409

@@ -2,9 +2,9 @@
 .. release_1_1.rst  Release 1.1: one make signoff from a clean checkout
 .. ============================================================================
 
-======================================================================
-Release 1.1: route_slice_09 and route_engine_15, from an empty folder
-======================================================================
+=============================================================================================
+Release 1.1: route_slice_09 and route_engine_15, and again route_slice_10 and route_engine_16
+=============================================================================================
 
 Release 1.1 carries the engine's denser M7 straps over the slices against the power-virus hot spots of release 1.0
 (commit ac0096b) and the second round of the route ECO (commit 13fec71). It supersedes release 1.0
@@ -119,6 +119,62 @@ on the same build and the recorded ``runs/signoff.csv``, both started at 01:32:5
 - ``acl_engine`` (``-j 8``, 01:32:54 to 02:09:46 UTC): ``SIGNOFF PASS acl_engine: 30 passed; not applicable: frozen,
   antenna, rebuilt, faults``, ``record`` 17 of 17 items passed, ``drc`` 3 of 3 (2,209 s).
 
+One make signoff with the mended read-back
+==========================================
+
+The read-back of commit 9144d05 had passed only on the release build, after its ``make signoff``. So
+``SIGNOFF_FLAGS=--record make signoff`` ran once more, in a fresh clone of commit 74b8ea8 (the code of commit 9144d05,
+with this record's first text) with an empty ``build/`` at 8 threads, from 02:51:15 to 07:14:44 UTC (4 h 23 min 29 s,
+15,809 s). Its hand-off read-back passed as a step of the run, so no step of the release is left outside one ``make
+signoff``. Its slice is called ``route_slice_10`` and its engine ``route_engine_16`` in the other records. The log's steps::
+
+    PASS  slice-flow  2634 s
+    PASS  slice-views  98 s
+    PASS  slice-signoff  998 s
+    PASS  slice-checks  2 s
+    PASS  slice-scan-flush  41 s
+    PASS  scan-flush-rejects  89 s
+    PASS  slice-ir-map  0 s
+    PASS  slice-ir-hotspots  3 s
+    PASS  ir-hotspots-rejects  12 s
+    PASS  engine-flow  9976 s
+    PASS  engine-bumps  2 s
+    PASS  engine-signoff  2372 s
+    PASS  engine-checks  5 s
+    PASS  layout-checks-reject  98 s
+    PASS  engine-scan-flush  79 s
+    PASS  engine-ir-map  2 s
+    PASS  engine-ir-hotspots  5 s
+    PASS  flat-timing  326 s
+    PASS  reset-fourstate  17 s
+    PASS  handoff  142 s
+    PASS  handoff-readback  2 s
+    PASS  handoff-rejects  51 s
+    signoff: 22 passed, 0 failed
+
+The verdicts::
+
+    SIGNOFF PASS acl_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS acl_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``runs/signoff.csv`` came out unchanged from this run. The netlists and layouts equal those of the first run but for
+the checkout's folder, which synthesis writes into some net names; the slice's three timing views and its abstract
+came out equal byte for byte. The steps repeated the first run's figures: slice setup +74.44 ps and hold +9.20 ps, 40.228 mW, IR
+0.243% and 0.248%; engine detailed routing 10,870, 1,563, 1,119, 67, 16, 15, 15 and 0 violations by pass, the same
+ECO rounds (70 cells and 147 nets, then 5 cells and 10 nets), setup +21.27 ps, hold +15.17 ps, 327.45 mW, IR 1.090%
+and 1.125%; flat timing +7.7 ps setup at SS and +5.9 ps hold at FF; the read-back's table above at all three
+corners, to the hundredth of a ps; both planted views rejected. The IR maps, and the layout pictures that ``make
+images`` drew from this build, equal the committed ones byte for byte. The slice's sign-off took 998 s and the
+engine's 2,372 s; the engine flow 9,976 s.
+
+``signoff run --release`` on this build, each level with its own ``--out`` (``build/signoff-release/``), on commit
+74b8ea8:
+
+- ``acl_slice`` (``-j 6``, 04:06:07 to 04:24:22 UTC, beside the engine's flow): ``SIGNOFF PASS acl_slice: 29 passed;
+  not applicable: frozen, antenna, rebuilt, levels, faults``, ``record`` 16 of 16 items passed, ``drc`` 3 of 3.
+- ``acl_engine`` (``-j 6``, 07:02:43 to 07:52:50 UTC, beside the run's last steps): ``SIGNOFF PASS acl_engine: 30
+  passed; not applicable: frozen, antenna, rebuilt, faults``, ``record`` 17 of 17 items passed, ``drc`` 3 of 3.
+
 Repeatability
 =============
 
@@ -174,18 +230,27 @@ byte for byte.
 Open at release
 ===============
 
-``signoff/pending`` is empty: no check of sign-off fails. Still open, outside sign-off's checks:
+``signoff/pending`` is empty: no check of sign-off fails, and the second ``make signoff`` (above) passed all 22 of
+the project's steps. Still open, outside sign-off's checks:
 
-- The ``make signoff`` of this release failed its hand-off read-back step; the mended read-back passed on the same
-  build afterwards (above), but no ``make signoff`` from an empty folder has run with it.
 - The four north slices' feed points remain the engine's worst IR points (6.7 to 7.9 mV against 3.3 to 4.4 mV in the
   south); moving them under bump columns is a floorplan change that was not made.
 - The route ECO's first round estimates its changed nets with wire load models (``EST-0027``); in this run it read
   +21.02 ps where the routed result was -5.20 ps, and the second round repaired that. The estimate was not mended.
   Round 2 counted none of its 10 nets as having had a wire, though its input database (``eco/round_1.odb``) has
-  a wire on every one of its 24,091 signal nets of two or more pins (counted after the run), so the 8 nets among the
-  10 that were not new lost their wires inside the round, before the count; not traced further (routing and lvs
-  passed).
-- Hold repair at global routing inserted 1,000 buffers (513 in release 1.0); the cause was not traced.
+  a wire on every one of its 24,091 signal nets of two or more pins. A probe session (not committed) ran the
+  round's steps on that database and on ``5_route.odb`` with the same parasitics and constraints, counting the wired
+  nets after each step. On ``eco/round_1.odb`` every net kept its wire through ``repair_design``; ``repair_timing``'s
+  3 VT swaps took the wires off the 6 nets at the swapped cells' pins, and its 2 hold buffers off the 2 nets that
+  they split (with the 2 new nets, 10 unwired). On ``5_route.odb`` the first round's 22 VT swaps and 44 hold buffers
+  took no wire off: only the 47 new nets were unwired. So the resizer takes the wires off the nets it changes in the
+  second round and not in the first; why the two databases differ there was not traced (both hold a routing guide
+  on every signal net). The round routes every changed net again either way, and routing and lvs passed.
+- Hold repair at global routing inserted 1,000 buffers (513 in release 1.0). Its log (``5_1_grt.log``) found 343
+  endpoints below the flow's 15 ps hold margin, the worst at -26.5 ps (the scan input of
+  ``u_spine/cmd_write_sel[4]``) and -52.6 ps in all; after 37 buffers the worst stood at -0.51 ps and after 86 every
+  endpoint was above zero. The other 914 raised endpoints from there to the margin: of the 36 endpoints that the
+  repair's progress table names, 34 are the key queue's ``pass_keys`` and ``pass_tags`` registers. What moved those
+  registers' hold between release 1.0 and 1.1 was not traced, since release 1.0's log was not kept.
 - The slice's timing views, which the engine's flow and sign-off read, are still written with an ideal edge at the
   slice's ``clk`` pin; flat timing of both levels (above) is the check across that boundary.

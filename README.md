@@ -17,7 +17,10 @@ the slice as run `route_slice_09` (28 checks) and the engine as run `route_engin
 steps of the project's own checks passed. The one that failed, the hand-off read-back, was a fault of the hand-off
 views, which were written with an ideal edge at the clock ports: commit 9144d05 writes them with the driver's edge,
 and on the same build the read-back then passed at all three corners (output setup within 2.13 ps of sign-off at SS,
-10.42 ps before). `signoff run --release` passed at both levels (slice 29 checks, engine 30). `runs/signoff.csv` holds both levels' rows from that run,
+10.42 ps before). `signoff run --release` passed at both levels (slice 29 checks, engine 30). A second `make
+signoff` from an empty `build/`, on commit 74b8ea8 (the same code as 9144d05), passed all 22 steps, the read-back
+among them, with the same sign-off figures (runs `route_slice_10` and `route_engine_16`, 4 h 23 min), and `signoff run
+--release` passed again on its build. `runs/signoff.csv` holds both levels' rows from the first run (the second wrote the same),
 and `signoff/pending` is empty. The engine's worst drop fell from 9.89 to 7.88 mV on VSS (1.412% to 1.125%) and from
 9.17 to 7.63 mV on VDD (1.310% to 1.090%). What is still open is listed under Open below.
 
@@ -45,7 +48,7 @@ The targets against the measured results are given in the following table. Each 
 | routing layers | M6 slice, M7 engine | M2 to M6 slice, M2 to M7 engine, passed `routing` | `route_slice_09`, `route_engine_15` |
 | mutants caught | 26 of 30, 14 of 20 | engine 29 of 30 and 20 of 20, slice 28 of 30 and 17 of 20 (default draw) | `mutants_01`; again in the release run |
 | coverage | 90% lines and branches | engine 100% and 99.4%, slice 100% and 100% | sign-off `coverage` |
-| hand-off views against sign-off | within 10 ps | output setup within 2.13 ps at SS, 4.32 ps at TT, 3.95 ps at FF | read-back on the release build, commit 9144d05 |
+| hand-off views against sign-off | within 10 ps | output setup within 2.13 ps at SS, 4.32 ps at TT, 3.95 ps at FF | read-back on the release build, commit 9144d05; again in the `make signoff` of commit 74b8ea8 (`route_engine_16`), equal figures |
 | SRAM power | about 5 mW each | 3.25 to 3.30 mW from Liberty and 1.75 mW added | `route_slice_04` |
 | slice power, virus | | 40.23 mW | `route_slice_09` |
 | engine power, virus, slices included | | 327.45 mW | `route_engine_15` |
@@ -101,8 +104,11 @@ has a row in `signoff/pending` until it passes on the routed levels.
   and `[9]` 10.42 and 10.14 ps from sign-off), and on the same build with commit 9144d05, which changes only the
   hand-off scripts, `make handoff`, `make handoff-readback` (now at SS, TT and FF) and
   `make handoff-readback-negative` passed. `signoff run --release` passed at both levels on that build (slice 29 checks, engine 30).
-- Open: `signoff/pending` has no row. Outside sign-off, the items under Open below; among them, no `make signoff`
-  from an empty `build/` has run with the mended read-back.
+- One `make signoff` with the mended read-back: `SIGNOFF_FLAGS=--record make signoff` in a fresh clone of commit
+  74b8ea8 with an empty `build/`, 02:51 to 07:14 UTC (15,809 s at 8 threads): all 22 steps passed, SIGNOFF PASS at
+  both levels with the first run's figures (runs `route_slice_10` and `route_engine_16`), the read-back at SS, TT and
+  FF among them. `signoff run --release` on that build: slice 29 checks, engine 30, both SIGNOFF PASS.
+- Open: `signoff/pending` has no row. Outside sign-off, the items under Open below.
 - Rebuild: `SIGNOFF_FLAGS=--record make signoff` in a clean checkout (give `build/` a fresh folder); `make handoff`
   then writes the hand-off views, which `make signoff` also writes and reads back.
 - Targets: the table above, from the release run.
@@ -111,8 +117,6 @@ has a row in `signoff/pending` until it passes on the routed levels.
 
 No check of release 1.1's sign-off fails, so `signoff/pending` is empty. Still open:
 
-- The release's `make signoff` failed its hand-off read-back step with the views of commit a179ee3; the read-back
-  of commit 9144d05 passed on the same build afterwards, but not within one `make signoff` from an empty `build/`.
 - Engine power-virus hot spots. Sign-off feeds each slice's 40 mW into the engine's grid at the middle of each of
   the slice's M6 supply pins, and in release 1.0 (`route_engine_12`) 57 to 82% of it went up the two M7 straps
   nearest the slice's middle, for a worst of 1.310% VDD and 1.412% VSS. M7 straps over the slices at twice the
@@ -123,9 +127,13 @@ No check of release 1.1's sign-off fails, so `signoff/pending` is empty. Still o
 - The route ECO's first round timed its changed nets 26 ps better than their routed wire in `route_engine_13` and
   `route_engine_15` (its repair warns `EST-0027`, wire load models in place of estimated parasitics); the second
   round catches what that leaves below zero, and the estimate itself was not mended. The second round counted none
-  of its 10 nets as having had a wire; not traced (routing and lvs passed).
+  of its 10 nets as having had a wire: a probe session (record `runs/release_1_1.rst`) found that its VT swaps and
+  hold buffers take the wires off the nets they change, where the first round's left them on; why the two input
+  databases differ there was not traced (routing and lvs passed).
 - Hold repair at global routing inserted 1,000 buffers in `route_engine_13` and `route_engine_15` against 513 in
-  release 1.0; the cause was not traced. The ECO's 15 ps hold margin added 44 buffers in the first round and 2 in
+  release 1.0. In `route_engine_15`, 86 of them lifted every endpoint above zero (worst -26.5 ps before) and the
+  other 914 lifted endpoints to the flow's 15 ps margin, nearly all of them the key queue's `pass_keys` and
+  `pass_tags` registers; what moved those registers' hold since release 1.0 was not traced. The ECO's 15 ps hold margin added 44 buffers in the first round and 2 in
   the second; the engine holds +15.17 ps at FF in sign-off and +5.9 ps in flat timing.
 - The slice's timing views, which the engine's flow and sign-off read, are written with an ideal edge at the slice's
   `clk` pin, as the engine's views were before commit 9144d05; flat timing of both levels checks across that
