@@ -132,9 +132,10 @@ No check of release 1.1's sign-off fails, so `signoff/pending` is empty. Still o
   databases differ there was not traced (routing and lvs passed).
 - Hold repair at global routing inserted 1,000 buffers in `route_engine_13` and `route_engine_15` against 513 in
   release 1.0. In `route_engine_15`, 86 of them lifted every endpoint above zero (worst -26.5 ps before) and the
-  other 914 lifted endpoints to the flow's 15 ps margin, nearly all of them the key queue's `pass_keys` and
-  `pass_tags` registers; what moved those registers' hold since release 1.0 was not traced. The ECO's 15 ps hold margin added 44 buffers in the first round and 2 in
-  the second; the engine holds +15.17 ps at FF in sign-off and +5.9 ps in flat timing.
+  other 914 lifted endpoints to the flow's 15 ps margin (34 of the 36 endpoints that the repair's progress table
+  names are the key queue's `pass_keys` and `pass_tags` registers); what moved those registers' hold since release
+  1.0 was not traced. The ECO's 15 ps hold margin added 44 buffers in the first round and 2 in the second; the
+  engine holds +15.17 ps at FF in sign-off and +5.9 ps in flat timing.
 - The slice's timing views, which the engine's flow and sign-off read, are written with an ideal edge at the slice's
   `clk` pin, as the engine's views were before commit 9144d05; flat timing of both levels checks across that
   boundary.
