@@ -135,3 +135,44 @@ The findings are listed in the following table.
      - The synchronizer is followed by two plain flip-flops in each domain, and only their output resets registers
        and gates ports, so both reset edges are synchronous and timed.
      - ``rst_main`` and ``rst_apb`` (ports 0 from the second edge); sign-off timing of the port paths.
+
+2 ECO 1 of release 1.2: rule-table lock
+=======================================
+
+The rule-table lock was checked against the change as requested by working its cases through the Sunrose-ACL
+Engine Interface document (sections 4 and 5), the Sunrose-ACL Rule-Match Engine specification (sections 4.5 and
+5.2) and a simulation of the patched RTL, and the faults found are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 36 30 22
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 19
+     - low
+     - The refusal of staging and COMMIT writes while LOCKED is 1 is stated in interface sections 4.3, 4.5, 4.6
+       and 5.2 and in specification section 4.5, the unmapped range from 0x34 in 4.2 and 4.6, and the LOCK bit
+       layout in 4.2 and 4.5. An added condition in one copy leaves a test with two rules for the same write.
+     - The table of section 4.6 alone gives every refusal and the unmapped range, the register map alone gives
+       the bit layout, and the other sections and the specification refer to them.
+     - To be covered by ``registers``: every refused write with its ``apb_pslverr``, and reads of LOCK and 0x34.
+   * - 20
+     - low
+     - The clearing of LOCKED by ``presetn`` alone is stated in interface sections 4.5, 5.2 and twice in 5.3 and
+       in specification sections 4.5 and 5.2, and the LOCKED paragraph of 5.3 repeats the edge counts of 5.1 and
+       adds a third-edge figure that no port shows.
+     - Section 5.3 gives only what a test sees. A LOCK write that completes at the first or second edge after
+       ``presetn`` falls is undone, and one extended across the reset or made in the first cycle after it sets
+       LOCKED at the fifth edge after the rise. The edges stay in 5.1 alone.
+     - To be covered by ``rst_apb`` (LOCK written at each point around ``presetn``) and ``rst_main`` (LOCKED kept
+       through ``rst_n``, table empty, COMMIT refused).
+
+No fault was found in the RTL change or in the cases worked through, which were a lock with a commit pending before
+and after the copy, a lock back to back with a staging write and a COMMIT, ``presetn`` falling or rising before,
+during and after the LOCK write's access phase, ``rst_n`` around a lock with a commit pending, an access in the
+first cycle after each reset, reads of LOCK and 0x34, a write of 0 to LOCK, the W1C bit of STATUS while locked,
+``apb_pslverr`` of every refused write, and the unchanged streams, handshake, CONFIG and scan ports.

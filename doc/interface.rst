@@ -136,7 +136,10 @@ Offset Name               Access Reset    Contents
 0x24   COMMIT             WO     0        write with bit 0 = 1 to commit the staged rule; reads 0
 0x28   STATUS             RO/W1C 0        see below
 0x2C   CONFIG             RO     const    [3:0] keys per pass (3), [15:8] slices (8), [31:16] rules (2048)
+0x30   LOCK               RO/W1S 0        [0] LOCKED, see section 4.5; [31:1] read 0
 ====== ================== ====== ======== ===================================================================
+
+LOCK was added by ECO 1 in release 1.2. Section 4.6 gives the unmapped offsets.
 
 Registers 0x00 to 0x20 are the staging registers. They have no reset, so software writes all nine before a commit.
 ``presetn`` leaves them unchanged.
@@ -166,7 +169,7 @@ The write goes to the slice that holds the rule and takes about 115 cycles, duri
 completed, the main domain acknowledges, and PENDING clears once the handshake has returned to idle.
 
 While PENDING is 1, writes to the staging registers are refused. A write to COMMIT is refused while PENDING or BUSY is
-1 or ENGINE_READY is 0.
+1 or ENGINE_READY is 0. Section 4.6 gives every refusal, the lock's among them.
 
 Two commits are performed in the order in which they were accepted. During a table load at full APB speed under
 full-rate keys, at least 36 keys are looked up in every 793 cycles (45.4 million lookups per second), since a write
@@ -180,6 +183,46 @@ rule, and every key whose pass started before sees the old one. In key order the
 the table changes, and all keys of a pass lie on one side of it. Every key accepted after STATUS has been read with
 PENDING = 0 following the commit sees the new rule. A key accepted before the commit may see either, because a write
 that follows 12 passes can overtake keys waiting in the key queue.
+
+4.5 Rule-table lock
+-------------------
+
+The rule-table lock was added by ECO 1 in release 1.2. It lets software close the rule table after boot, so that no
+later APB write can change a rule until ``presetn`` is asserted.
+
+A write to LOCK with bit 0 = 1 sets LOCKED at the ``pclk`` edge at which the write completes. A write with bit 0 = 0
+has no effect and completes without error, and so does a write with bit 0 = 1 while LOCKED is already 1. Only
+``presetn`` clears LOCKED, as section 5.3 states.
+
+While LOCKED is 1, the writes that section 4.6 lists are refused, whatever their data. Reads, writes to STATUS
+(including the clearing of CANCELLED), writes to CONFIG and writes to LOCK are not affected. A LOCK write and the
+following transfer never overlap on the bus, so the transfer that follows the completing LOCK write is the first to
+see LOCKED = 1.
+
+A commit accepted before LOCKED is set is not affected. It is carried to the main domain and performed, and PENDING
+clears when its handshake has returned to idle, as in section 4.3. The rule it writes is therefore part of the
+locked table.
+
+4.6 Refused writes
+------------------
+
+The conditions under which a write is refused are given for each offset in the following table. A write to a mapped
+register is refused when any condition of its row holds. The conditions are alternatives of equal rank, so none
+takes precedence, and a refused write completes with ``apb_pslverr`` = 1 and changes no register whichever
+condition refused it. The LOCKED conditions were added by ECO 1 in release 1.2, and the others are unchanged.
+
+============= ========= =======================================================================================
+Offset        Register  Write refused while
+============= ========= =======================================================================================
+0x00 to 0x20  staging   PENDING = 1, or LOCKED = 1
+0x24          COMMIT    PENDING = 1, BUSY = 1, ENGINE_READY = 0, or LOCKED = 1
+0x28          STATUS    never
+0x2C          CONFIG    never (the write has no effect)
+0x30          LOCK      never
+0x34 to 0xFFC unmapped  always
+============= ========= =======================================================================================
+
+No read of a mapped register is refused.
 
 5 Resets
 ========
@@ -214,6 +257,10 @@ CANCELLED is set when a commit is still pending as ENGINE_READY is seen at 0, PE
 and the table is empty after ``rst_n`` whatever was in flight. The staging registers keep their
 contents, and a new commit is accepted once ENGINE_READY is 1 again.
 
+``rst_n`` leaves LOCKED unchanged. An APB access in the first cycle after ``rst_n`` rises therefore reads LOCK as it
+was, and the refusals of section 4.6 still apply. A table emptied by ``rst_n`` while LOCKED is 1 stays empty, and
+every key misses, until ``presetn`` is asserted.
+
 5.3 ``presetn`` alone
 ---------------------
 
@@ -221,11 +268,18 @@ From the ``pclk`` edge at which the internal reset takes effect until it ends, `
 is in its access phase then is extended with wait states and completes after the reset has ended, acting on the
 reset state. A transfer in the first cycle after ``presetn`` rises is treated in the same way.
 
-``presetn`` clears COMMIT, PENDING, CANCELLED and the request, but not the staging registers. A commit that the main
-domain has already copied completes normally. A commit that the main domain has not seen is dropped. A commit made
-within three ``clk`` cycles of ``presetn`` falling may have either outcome, and in both cases the rule is either
-unchanged or holds exactly the staged index and bounds. After ``presetn`` commits are refused while BUSY is 1, so a
-copied write can never be overwritten or acknowledged as a later one. Lookups continue unaffected by ``presetn``.
+``presetn`` clears COMMIT, PENDING, CANCELLED, LOCKED and the request, but not the staging registers. A commit
+that the main domain has already copied completes normally. A commit that the main domain has not seen is dropped.
+A commit made within three ``clk`` cycles of ``presetn`` falling may have either outcome, and in both cases the rule
+is either unchanged or holds exactly the staged index and bounds. After ``presetn`` commits are refused while BUSY
+is 1, so a copied write can never be overwritten or acknowledged as a later one. Lookups continue unaffected by
+``presetn``.
+
+LOCKED is cleared by the same internal reset as PENDING and CANCELLED (section 5.1). A LOCK write that completes at
+the first or second rising ``pclk`` edge after ``presetn`` falls is therefore undone. A LOCK write that is extended
+across the reset, or made in the first cycle after ``presetn`` rises, completes at the fifth edge after the rise and
+sets LOCKED there. Any other access in that first cycle acts on the reset state: a read of LOCK returns 0, a write to
+the staging registers is accepted, and a write to COMMIT is accepted unless BUSY is 1 or ENGINE_READY is 0.
 
 6 Initial state and configuration
 =================================

@@ -273,6 +273,21 @@ the 29.8 million needed, and 45.4 million at 3. The third condition lets a write
 the queues full, since no lookup can use the slices then, so a table load cannot deadlock with a policy block that
 waits for it.
 
+4.5 Rule-table lock
+-------------------
+
+The rule-table lock was added by ECO 1 in release 1.2. It is one flip-flop, ``locked``, among the APB registers on
+``pclk``, read and set through the LOCK register at offset 0x30, and cleared by the internal reset of the ``pclk``
+domain that clears PENDING and CANCELLED.
+
+While ``locked`` is 1 the refusal decode also refuses the writes that the lock closes. The decision
+is registered in ``apb_pslverr`` one cycle before the transfer completes, as for the other refusals. The staging
+register enables and the commit pulse already exclude a transfer whose ``apb_pslverr`` is 1, so the lock adds no
+term to them. The change therefore alters the next state of ``apb_pslverr`` and of bit 0 of ``apb_prdata`` and adds
+``locked``, and every other register of the engine keeps its logic. ``locked`` is a plain flip-flop in the RTL and
+joins scan chain 18 with the other ``pclk`` registers. The register, its refusals and the outcome of each reset are
+given in the Sunrose-ACL Engine Interface document, sections 4.5, 4.6, 5.2 and 5.3.
+
 5 Clocks, resets and modes
 ==========================
 
@@ -302,8 +317,8 @@ flip-flops. The second resets the domain's registers. The first resets the regis
 ``res_valid`` and ``apb_pready``, so these ports fall at the same edge as the rest of the domain resets while coming
 straight from a flip-flop. Both edges of the internal reset are therefore synchronous and timed, and a neighbour
 never sees a handshake output change close to its sampling edge. All registers other than the synchronizers use
-synchronous reset, because ASAP7 scan flip-flops have no asynchronous reset. The outcome of each reset alone is
-stated in the Sunrose-ACL Engine Interface document, section 5.
+synchronous reset, because ASAP7 scan flip-flops have no asynchronous reset. The outcome of each reset alone, the
+lock's added by ECO 1 in release 1.2 among them, is stated in the Sunrose-ACL Engine Interface document, section 5.
 
 5.3 Modes and test
 ------------------
