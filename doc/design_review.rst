@@ -159,7 +159,8 @@ Engine Interface document (sections 4 and 5), the Sunrose-ACL Rule-Match Engine 
        layout in 4.2 and 4.5. An added condition in one copy leaves a test with two rules for the same write.
      - The table of section 4.6 alone gives every refusal and the unmapped range, the register map alone gives
        the bit layout, and the other sections and the specification refer to them.
-     - To be covered by ``registers``: every refused write with its ``apb_pslverr``, and reads of LOCK and 0x34.
+     - ``registers`` of the ECO's bench: every refused staging and COMMIT write with its ``apb_pslverr``, writes of
+       0 to LOCK, aliases of 0x30, reads of LOCK and of 0x34 to 0x40.
    * - 20
      - low
      - The clearing of LOCKED by ``presetn`` alone is stated in interface sections 4.5, 5.2 and twice in 5.3 and
@@ -168,8 +169,9 @@ Engine Interface document (sections 4 and 5), the Sunrose-ACL Rule-Match Engine 
      - Section 5.3 gives only what a test sees. A LOCK write that completes at the first or second edge after
        ``presetn`` falls is undone, and one extended across the reset or made in the first cycle after it sets
        LOCKED at the fifth edge after the rise. The edges stay in 5.1 alone.
-     - To be covered by ``rst_apb`` (LOCK written at each point around ``presetn``) and ``rst_main`` (LOCKED kept
-       through ``rst_n``, table empty, COMMIT refused).
+     - ``rst_apb`` of the ECO's bench (``presetn`` under traffic clears LOCK, a LOCK read caught by the reset returns
+       0, and the first access after it acts on the reset state) and ``rst_main`` (LOCKED kept through ``rst_n``,
+       table empty, writes refused).
 
 No fault was found in the RTL change or in the cases worked through, which were a lock with a commit pending before
 and after the copy, a lock back to back with a staging write and a COMMIT, ``presetn`` falling or rising before,

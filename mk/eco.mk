@@ -16,7 +16,9 @@ ECO_COPIED  = rtl tb tests/cases model scripts designs
 # The copy is laid again only when the frozen sources or a patch change, so
 # that the stages that read it, which compare dates, stand otherwise. Each
 # patch is applied inside the copy with the checkout out of git's sight, since
-# git applies nothing beyond a link within a work tree.
+# git applies nothing beyond a link within a work tree. The copy is dated
+# back, as the checkout is, so that the flow's synthesis of it is redone only
+# when the content check of eco-synth clears it.
 eco-source:
 	@sum=$$( { git ls-files -z $(ECO_COPIED) | xargs -0 cat; cat $(ECO_PATCHES); } | md5sum | cut -c1-32 ); \
 	if [ "$$sum" != "$$(cat $(ECO_BUILD)/source.md5 2>/dev/null)" ] || [ ! -d $(ECO_SRC) ]; then \
@@ -26,6 +28,7 @@ eco-source:
 	        echo "eco-source: $$patch"; \
 	        (cd $(ECO_SRC) && GIT_CEILING_DIRECTORIES=$(ECO_BUILD) git apply $(CURDIR)/$$patch) || exit 1; \
 	    done \
+	    && find $(ECO_SRC) -exec touch -h -d '2000-01-01 00:00:00 UTC' {} + \
 	    && echo "$$sum" > $(ECO_BUILD)/source.md5; \
 	else \
 	    echo "eco-source: $(ECO_SRC) is up to date"; \

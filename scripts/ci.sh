@@ -67,15 +67,18 @@ engine_early() {
 echo "ci: $jobs threads, $sim_jobs for simulation and $flow_jobs for the flow"
 
 # ----------------------------------------------------------------------------
-# Function: testbench, mutants, coverage and reset at both levels
+# Function: testbench, mutants, coverage and reset at both levels and the ECO
 # ----------------------------------------------------------------------------
 function_lane() {
+    step eco-source make eco-source
     step engine-function signoff_step "$out/engine-function" signoff/acl_engine.toml \
         --only lock,design,bench,mutants -j "$sim_jobs" --out "$out/engine-function"
     step slice-function signoff_step "$out/slice-function" signoff/acl_slice.toml \
         --only lock,design,bench,mutants -j "$sim_jobs" --out "$out/slice-function"
-    step coverage make -j 2 coverage COVERAGE_JOBS=$(( sim_jobs / 2 > 0 ? sim_jobs / 2 : 1 ))
-    step reset-fourstate make reset-fourstate reset-fourstate-negative
+    step eco-function signoff_step "$out/eco-function" signoff/acl_engine_eco1.toml \
+        --only lock,design,bench,mutants -j "$sim_jobs" --out "$out/eco-function"
+    step coverage make -j 3 coverage coverage-engine_eco1 COVERAGE_JOBS=$(( sim_jobs / 3 > 0 ? sim_jobs / 3 : 1 ))
+    step reset-fourstate make reset-fourstate reset-fourstate-negative reset-fourstate-eco1 reset-fourstate-eco1-negative
     touch "$out/function.finished"
 }
 
