@@ -216,7 +216,7 @@ ci:
 # file must equal the one drawn from the routed engine.
 engine-bumps:
 	$(OPENROAD) -python -no_init -no_splash -exit scripts/bump_sources.py \
-	    --odb $(ENGINE_RESULTS)/6_final.odb --out $(BUILD)/acl_engine.bumps.toml
+	    --odb $(ENGINE_FINAL)/6_final.odb --out $(BUILD)/acl_engine.bumps.toml
 	cmp $(BUILD)/acl_engine.bumps.toml signoff/acl_engine.bumps.toml
 
 # Both levels from a clean checkout to GDS, sign-off at each, and the
@@ -231,9 +231,9 @@ images:
 	@mkdir -p runs/img
 	LAYOUT_ODB=$(SLICE_RESULTS)/6_final.odb LAYOUT_PNG=runs/img/slice_route.png LAYOUT_WIDTH=1200 \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/scripts/save_layout.tcl
-	LAYOUT_ODB=$(ENGINE_RESULTS)/6_final.odb LAYOUT_PNG=runs/img/engine_route.png LAYOUT_WIDTH=1400 \
+	LAYOUT_ODB=$(ENGINE_FINAL)/6_final.odb LAYOUT_PNG=runs/img/engine_route.png LAYOUT_WIDTH=1400 \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/scripts/save_layout.tcl
-	LAYOUT_ODB=$(ENGINE_RESULTS)/6_final.odb LAYOUT_PNG=runs/img/engine_route_small.png LAYOUT_WIDTH=600 \
+	LAYOUT_ODB=$(ENGINE_FINAL)/6_final.odb LAYOUT_PNG=runs/img/engine_route_small.png LAYOUT_WIDTH=600 \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/scripts/save_layout.tcl
 
 # ----------------------------------------------------------------------------

@@ -5,12 +5,18 @@
 CHECKS_DIR    = $(CURDIR)/build/checks
 CHECKS_PYTHON = $(OPENROAD) -python -no_init -no_splash -exit
 
+# The engine that the project's checks read, as the folder of its 6_final
+# files and its sign-off run. Both name release 1.1's engine unless given,
+# for example as the ECO's folders.
+ENGINE_FINAL   ?= $(ENGINE_RESULTS)
+ENGINE_SIGNOFF ?= build/signoff/acl_engine
+
 # The newest of a level's stage databases, by date.
 checks_stage_odbs = $(wildcard $(addprefix $(1)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb))
 checks_newest_odb = $(if $(call checks_stage_odbs,$(1)),$(firstword $(shell ls -t $(call checks_stage_odbs,$(1)))))
 
 CHECKS_SLICE_ODB  = $(call checks_newest_odb,$(SLICE_RESULTS))
-CHECKS_ENGINE_ODB = $(call checks_newest_odb,$(ENGINE_RESULTS))
+CHECKS_ENGINE_ODB = $(call checks_newest_odb,$(ENGINE_FINAL))
 
 .PHONY: checks-slice checks-engine checks-negative ir-map-slice ir-map-engine
 
@@ -26,7 +32,7 @@ checks-slice:
 
 checks-engine: ODB ?= $(CHECKS_ENGINE_ODB)
 checks-engine:
-	@test -n "$(ODB)" || { echo "checks-engine: no engine database under $(ENGINE_RESULTS)"; exit 1; }
+	@test -n "$(ODB)" || { echo "checks-engine: no engine database under $(ENGINE_FINAL)"; exit 1; }
 	$(CHECKS_PYTHON) scripts/check_engine_floorplan.py --odb $(ODB) --config $(ENGINE_CONFIG)
 
 # ----------------------------------------------------------------------------
@@ -115,7 +121,7 @@ ir-map-slice:
 	python3 scripts/ir_map.py $(wildcard $(IR)/*.voltage.csv) $(if $(wildcard $(IR)/*.voltage.csv),,$(IR)/VDD.voltage.csv) \
 	    --out $(CHECKS_DIR)/ir/acl_slice --supply $(IR_SUPPLY)
 
-ir-map-engine: IR ?= build/signoff/acl_engine/ir
+ir-map-engine: IR ?= $(ENGINE_SIGNOFF)/ir
 ir-map-engine:
 	python3 scripts/ir_map.py $(wildcard $(IR)/*.voltage.csv) $(if $(wildcard $(IR)/*.voltage.csv),,$(IR)/VDD.voltage.csv) \
 	    --out $(CHECKS_DIR)/ir/acl_engine --supply $(IR_SUPPLY)

@@ -13,14 +13,16 @@ FLAT_SCRIPT   = scripts/flat_timing.sh
 # Sessions
 # ----------------------------------------------------------------------------
 # One session holds one corner and one mode, and two run side by side. The
-# defaults are sign-off's layouts and parasitics of both levels.
+# defaults are sign-off's layouts and parasitics of both levels, the engine's
+# from its run in ENGINE_SIGNOFF.
 FLAT_RUN             ?= signoff
-FLAT_ENGINE          ?= $(FLAT_SIGNOFF)/acl_engine/layout/final.v
+FLAT_ENGINE_SIGNOFF   = $(abspath $(ENGINE_SIGNOFF))
+FLAT_ENGINE          ?= $(FLAT_ENGINE_SIGNOFF)/layout/final.v
 FLAT_SLICE           ?= $(FLAT_SIGNOFF)/acl_slice/layout/final.v
 FLAT_ARGS            ?=
 flat_corner           = $(firstword $(subst -, ,$(1)))
 flat_mode             = $(lastword $(subst -, ,$(1)))
-flat_spef             = --engine-spef $(FLAT_SIGNOFF)/acl_engine/parasitics/$(1).spef \
+flat_spef             = --engine-spef $(FLAT_ENGINE_SIGNOFF)/parasitics/$(1).spef \
                         --slice-spef $(FLAT_SIGNOFF)/acl_slice/parasitics/$(1).spef
 FLAT_PARASITICS      ?= $(call flat_spef,$(call flat_corner,$*))
 

@@ -10,6 +10,15 @@ HANDOFF_LEVELS   = acl_slice acl_engine
 HANDOFF_CORNERS  = slow typical fast
 HANDOFF_MODES    = func shift
 
+# The manifest and the parasitics' copy read both levels' runs from one
+# folder. An engine run kept elsewhere, such as the ECO's, is linked there
+# beside the slice's run.
+HANDOFF_ENGINE_SIGNOFF = $(abspath $(ENGINE_SIGNOFF))
+HANDOFF_RUNS           = $(if $(filter $(HANDOFF_SIGNOFF)/acl_engine,$(HANDOFF_ENGINE_SIGNOFF)),$(HANDOFF_SIGNOFF),$(HANDOFF)/signoff)
+handoff_link_runs      = $(if $(filter $(HANDOFF)/signoff,$(HANDOFF_RUNS)),@mkdir -p $(HANDOFF_RUNS) \
+                         && ln -sfn $(HANDOFF_SIGNOFF)/acl_slice $(HANDOFF_RUNS)/acl_slice \
+                         && ln -sfn $(HANDOFF_ENGINE_SIGNOFF) $(HANDOFF_RUNS)/acl_engine)
+
 .PHONY: handoff handoff-files handoff-views handoff-view-link handoff-manifest handoff-manifest-negative \
         handoff-readback handoff-readback-negative
 
@@ -39,14 +48,15 @@ handoff:
 handoff-files:
 	rm -rf $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS) manifest.tsv)
 	@mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
+	$(handoff_link_runs)
 	cp $(SLICE_RESULTS)/6_final.gds $(HANDOFF)/acl_slice/acl_slice.gds
-	cp $(ENGINE_RESULTS)/6_final.gds $(HANDOFF)/acl_engine/acl_engine.gds
+	cp $(ENGINE_FINAL)/6_final.gds $(HANDOFF)/acl_engine/acl_engine.gds
 	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF)/acl_slice/acl_slice.v
-	cp $(ENGINE_RESULTS)/6_final.v $(HANDOFF)/acl_engine/acl_engine.v
+	cp $(ENGINE_FINAL)/6_final.v $(HANDOFF)/acl_engine/acl_engine.v
 	@for level in $(HANDOFF_LEVELS); do \
 	    for corner in SS TT FF; do \
-	        echo "cp $(HANDOFF_SIGNOFF)/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef"; \
-	        cp $(HANDOFF_SIGNOFF)/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef || exit 1; \
+	        echo "cp $(HANDOFF_RUNS)/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef"; \
+	        cp $(HANDOFF_RUNS)/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef || exit 1; \
 	    done; \
 	    for mode in $(HANDOFF_MODES); do \
 	        cp constraints/$${level}_$$mode.sdc $(HANDOFF)/$$level/ || exit 1; \
@@ -90,7 +100,7 @@ handoff-view-acl_slice-%: handoff-view-link
 # session counts its port delays from those.
 handoff_engine_session = $(call handoff_session,$(ENGINE_CONFIG),$(HANDOFF_WORK)/acl_engine) \
 	    RUN_SCRIPT=$(CURDIR)/scripts/handoff_views.tcl CORNERS=$(1) \
-	    HANDOFF_ODB=$(ENGINE_RESULTS)/6_final.odb \
+	    HANDOFF_ODB=$(ENGINE_FINAL)/6_final.odb \
 	    HANDOFF_SPEF=$(HANDOFF)/acl_engine/acl_engine_$(call handoff_extraction,$(1)).spef \
 	    HANDOFF_OUT=$(HANDOFF)/acl_engine SLICE_VIEWS=$(SLICE_RESULTS) \
 	    'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(SLICE_RESULTS)/acl_slice_typical.lib'
@@ -117,17 +127,18 @@ handoff-view-acl_engine-%: handoff-view-link
 # Manifest
 # ----------------------------------------------------------------------------
 HANDOFF_MANIFEST = python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --slice-results $(SLICE_RESULTS) \
-                   --engine-results $(ENGINE_RESULTS)
+                   --engine-results $(ENGINE_FINAL)
 
 handoff-manifest:
-	$(HANDOFF_MANIFEST) --signoff $(HANDOFF_SIGNOFF) --out $(HANDOFF)/manifest.tsv
+	$(handoff_link_runs)
+	$(HANDOFF_MANIFEST) --signoff $(HANDOFF_RUNS) --out $(HANDOFF)/manifest.tsv
 
 # The manifest must refuse a sign-off report that judged another database,
 # here the engine's report with every input's digest cleared.
 handoff-manifest-negative:
 	@mkdir -p $(HANDOFF_NEGATIVE)/signoff/acl_engine
 	ln -sfn $(HANDOFF_SIGNOFF)/acl_slice $(HANDOFF_NEGATIVE)/signoff/acl_slice
-	sed -E 's/"[0-9a-f]{64}"/"cleared"/g' $(HANDOFF_SIGNOFF)/acl_engine/report.json \
+	sed -E 's/"[0-9a-f]{64}"/"cleared"/g' $(HANDOFF_ENGINE_SIGNOFF)/report.json \
 	    > $(HANDOFF_NEGATIVE)/signoff/acl_engine/report.json
 	@if $(HANDOFF_MANIFEST) --signoff $(HANDOFF_NEGATIVE)/signoff --out $(HANDOFF_NEGATIVE)/manifest.tsv \
 	        > $(HANDOFF_NEGATIVE)/manifest.log 2>&1; then \
@@ -152,7 +163,7 @@ HANDOFF_TOLERANCE_PS     ?= 10
 # $(1) view, $(2) latency file, $(3) sign-off corner, $(4) output folder
 handoff_readback = HANDOFF_LIB=$(1) HANDOFF_LATENCY=$(2) HANDOFF_READBACK_OUT=$(4) \
     HANDOFF_SDC=$(HANDOFF)/acl_engine/acl_engine_func.sdc \
-    HANDOFF_SIGNOFF_TSV=$(HANDOFF_SIGNOFF)/acl_engine/timing/func/$(3)/sta.tsv \
+    HANDOFF_SIGNOFF_TSV=$(HANDOFF_ENGINE_SIGNOFF)/timing/func/$(3)/sta.tsv \
     HANDOFF_CELL_LIBS="$$(ls $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(3)_nldm_*.lib* 2>/dev/null)" \
     HANDOFF_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
     HANDOFF_EXCEPTED_PORTS="rst_n presetn" HANDOFF_LISTED_PORTS="scan_in scan_out" \

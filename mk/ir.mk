@@ -13,16 +13,17 @@ IR_SUPPLY ?= 0.7
 # Hot spots of each level
 # ----------------------------------------------------------------------------
 # The database must be the one that the sign-off run judged. For a run on
-# other results, give ODB, or BUILD for both levels. IR_ARGS passes further
-# options, such as --compare with the output of an earlier run.
+# other results, give ODB, BUILD for both levels, or ENGINE_FINAL and
+# ENGINE_SIGNOFF for the engine. IR_ARGS passes further options, such as
+# --compare with the output of an earlier run.
 ir-hotspots-slice: ODB ?= $(SLICE_RESULTS)/6_final.odb
 ir-hotspots-slice: SIGNOFF_RUN ?= build/signoff/acl_slice
 ir-hotspots-slice: IR_OUT ?= $(IR_DIR)/acl_slice
 ir-hotspots-slice:
 	$(IR_SPOTS) --odb $(ODB) --signoff $(SIGNOFF_RUN) --out $(IR_OUT) --supply $(IR_SUPPLY) $(IR_ARGS)
 
-ir-hotspots-engine: ODB ?= $(ENGINE_RESULTS)/6_final.odb
-ir-hotspots-engine: SIGNOFF_RUN ?= build/signoff/acl_engine
+ir-hotspots-engine: ODB ?= $(ENGINE_FINAL)/6_final.odb
+ir-hotspots-engine: SIGNOFF_RUN ?= $(ENGINE_SIGNOFF)
 ir-hotspots-engine: IR_OUT ?= $(IR_DIR)/acl_engine
 ir-hotspots-engine:
 	$(IR_SPOTS) --odb $(ODB) --signoff $(SIGNOFF_RUN) --out $(IR_OUT) --supply $(IR_SUPPLY) $(IR_ARGS)

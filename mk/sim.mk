@@ -5,7 +5,7 @@
 SIM_PYTHON         ?= python3
 SIM_BUILD           = $(CURDIR)/build/sim
 SIM_SLICE_RESULTS  ?= $(CURDIR)/build/flow/acl_slice/results/asap7/acl_slice/base
-SIM_ENGINE_RESULTS ?= $(CURDIR)/build/flow/acl_engine/results/asap7/acl_engine/base
+SIM_ENGINE_RESULTS ?= $(abspath $(ENGINE_FINAL))
 
 .PHONY: scan-flush-slice scan-flush-engine scan-flush-negative reset-fourstate reset-fourstate-negative
 
