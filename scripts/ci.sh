@@ -12,7 +12,7 @@ rm -f "$out"/*.verdict "$out"/*.finished
 # Thread budget
 # Most of the flow up to placement runs on one thread, so the flow lane gets
 # a quarter of the threads and the simulations the rest.
-jobs=${CI_JOBS:-8}
+jobs=${CI_JOBS:-14}
 flow_jobs=$(( jobs / 4 > 0 ? jobs / 4 : 1 ))
 sim_jobs=$(( jobs - flow_jobs > 0 ? jobs - flow_jobs : 1 ))
 
