@@ -404,7 +404,9 @@ Chain      Clock        Through   Length       Output after shifting in
 18         ``pclk``     top       259          inverted
 ========== ============ ========= ============ ==================================================
 
-Here s runs from 0 to 7. Chain n enters at ``scan_in[n]`` and leaves at ``scan_out[n]``. Each scan flip-flop
+Here s runs from 0 to 7. In release 1.2, ECO 1 puts the lock flip-flop into chain 18, which then holds 260
+flip-flops and presents the shifted data true; the ECO'd engine has not yet been routed, so that figure has not been
+read off a layout. Chain n enters at ``scan_in[n]`` and leaves at ``scan_out[n]``. Each scan flip-flop
 inverts its data on the way through, so a chain of odd length presents the inverse of what was shifted in. In each
 slice the two chains are the slice's own ``scan_in[1:0]`` and ``scan_out[1:0]``. The chains are stitched by
 location after the clock tree, leaf by leaf, so that shift paths rarely join registers on different leaves.
@@ -548,4 +550,8 @@ spots              slices' middles, worst over the north slices, whose middles f
                    release 1.0. Moving the north slices under bump columns was not done.
 slice views        The slice's timing views, which the engine's flow and sign-off read, are still written with an
                    ideal edge at the slice's ``clk`` pin; flat timing of both levels checks across that boundary.
+release 1.2        ECO 1 adds the LOCK register at offset 0x30 (interface document, section 4.5) and changes no port,
+                   pin, outline or clock. It has run on a global-routed stand-in of the engine only
+                   (``runs/eco1_trial_01.rst``); the ECO'd engine is neither routed nor signed off, so every figure
+                   in these notes is release 1.1's.
 ================== ================================================================================================

@@ -322,3 +322,13 @@ global routing, DRC the count of sign-off's deck. Areas are standard-cell areas 
      - 0
      - 0
      - 3,409
+   * - eco1_trial_01
+     - engine
+     - ECO 1 (rule-table lock) copied into a global-routed stand-in of release 1.1's engine and routed globally; 51
+       cells added, 21 removed, 109 nets to route; ``equiv`` and ``rtl`` PASS; not routed in detail, not signed off
+     - +4,283.7 (pclk, the changed registers)
+     -
+     - +34.1 (the lock flip-flop)
+     -
+     -
+     -

@@ -102,10 +102,10 @@ reason = "scan flip-flops are swapped in and stitched by the flow after synthesi
 # ----------------------------------------------------------------------------
 # Estimate before the run, from the patched module synthesized alone: the
 # cones of apb_pslverr, apb_prdata[0] and locked take 46 gates and the new
-# flip-flop, and 20 of the 40 gates that they replace read nothing else. New
-# cells cover some filler, and the gaps that they leave take new filler. Each
-# new gate drives one new net and reads two or three nets of the base, and
-# the scan link and clock leaf of the new flip-flop are routed again.
+# flip-flop, and 20 of the 40 gates that they replace read nothing else. The
+# goals allow for twice that. Each new gate drives one new net and reads two
+# or three nets of the base, and the scan link and clock leaf of the new
+# flip-flop are routed again.
 [[goal]]
 figure = "cells_added"
 max    = 110

@@ -9,6 +9,9 @@ at 1.0 GHz with OpenROAD-flow-scripts and the project's own Tcl hooks. The speci
 
 ## Status
 
+Release 1.2, which adds the rule-table lock as ECO 1 on release 1.1's routed engine, is in progress and not signed
+off (section Release 1.2 below). Release 1.1 is the signed-off release.
+
 Release 1.1 is cut at commit 9144d05 and supersedes release 1.0 (commit 50127e5). It carries the engine's M7 straps
 over the slices at twice the core's density (commit ac0096b), against the power-virus hot spots that release
 1.0 left at the slices' feed points, and the route ECO's second round (commit 13fec71). One `make signoff` from a
@@ -67,7 +70,7 @@ contain), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, OpenROAD, OpenSTA, Veril
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (14 minutes on a clean clone of commit f533ba0 with 8 threads, beside a routing run; on commit 50127e5 it passed again, niced beside the release run, with its steps adding up to 22 minutes): bench, mutants and coverage of both levels, the four-state reset simulation, the slice through placement with its floorplan and placement checks and their planted faults, and early sign-off of the placed slice and of the engine's netlist |
+| `make ci` | the test command (on commit f2959a9, 14 minutes at 8 threads; with ECO 1 at commit ca3340e, 44 minutes at 8 threads beside a 14-thread routing run, so it now defaults to 14 threads): bench, mutants and coverage of both levels and of the ECO's configuration on the patched copy, the four-state reset simulations of the frozen and the patched RTL, the slice through placement with its floorplan and placement checks and their planted faults, and early sign-off of the placed slice and of the engine's netlist |
 | `make signoff` | release 1.1 from a clean checkout to GDS, ECO 1 applied to a copy of the sources and routed on release 1.1's engine, `signoff run` on the slice, on release 1.1's engine and on the ECO'd engine, and the project's own checks, those of the engine on the ECO'd engine: floorplan checks, bump feed points, scan flush, IR maps and hot spots, flat timing, four-state reset of the frozen and the patched RTL, hand-off views and their read-back, and the planted faults of the floorplan checks, scan flush, hot spots, reset simulations and read-back. Independent steps run side by side at pinned thread counts: the slice flow at 8, the engine flow at 14, the ECO's routing at 8, and sign-off at 1 (slice, beside the engine flow), 6 (release 1.1's engine) and 8 (ECO), and `build/signoff-run/steps.txt` lists each step's verdict and wall time; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from its sign-off runs |
 | `make signoff-slice`, `make signoff-engine`, `make signoff-eco` | `signoff run` of the routed slice, of release 1.1's engine and of the ECO'd engine, each on its own and on what the flow left in `build/flow`, passing only on SIGNOFF PASS; `SIGNOFF_JOBS` (default 8) and `SIGNOFF_FLAGS` are passed on |
 | `make checks-eco` | the engine's checks, scan flush of the netlist that the ECO's sign-off judged, IR maps, flat timing, the patched RTL's four-state reset, and the hand-off views with their read-back, on the ECO'd engine; each engine check target takes `ENGINE_FINAL` (the folder of the engine's `6_final` files) and `ENGINE_SIGNOFF` (its sign-off run) for this, and they default to release 1.1's engine |
@@ -82,7 +85,7 @@ contain), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, OpenROAD, OpenSTA, Veril
 | `python3 model/acl_model.py --seed 1 --out tests/cases` | regenerates the bench's vectors from the reference model |
 
 CI starts from `.ci/run`, which installs the distribution packages that it uses and runs `make ci` with its temporary
-files, and its home when none is set, inside the checkout. The simulations run on six of the eight threads and the flow on the other two.
+files, and its home when none is set, inside the checkout. The simulations run on 11 of its 14 threads and the flow on the other 3.
 CI routes nothing. The engine is synthesized in `build/ci/flow` on timing views of the placed slice, written with ideal
 clocks and placement parasitics, so that the engine's early sign-off run also judges the paths through the slices.
 The slice is a black box to that synthesis, and its netlist equals the one made on the routed slice's views. The
@@ -115,9 +118,52 @@ has a row in `signoff/pending` until it passes on the routed levels.
   then writes the hand-off views, which `make signoff` also writes and reads back.
 - Targets: the table above, from the release run.
 
+## Release 1.2 (in progress)
+
+Release 1.2 adds a rule-table lock, so that software can close the rule table after boot: LOCK at offset 0x30,
+whose bit LOCKED refuses every later write to the staging registers and to COMMIT (with `apb_pslverr` = 1) until
+`presetn` (interface document, sections 4.5, 4.6, 5.2 and 5.3). It is made as ECO 1 on release 1.1's routed engine,
+so release 1.1's RTL, bench, cases, constraints and flow scripts stay as they are and `make engine-final` still
+rebuilds release 1.1:
+
+- `eco/lock_rtl.patch`, `eco/lock_bench.patch` and `eco/lock_reset.patch` hold the RTL, model, bench, case and
+  reset-bench change, which `make eco-source` applies to a copy in `build/eco1/src`; every ECO step reads that copy.
+- `make eco-synth` synthesizes the patched RTL with the engine's settings (flow variant `eco1`), `make eco-cone`
+  extracts the fan-in cones of the three registers that the change alters or adds (`eco/lock_cone.py`), and
+  `make eco-route` copies them into release 1.1's routed engine (`eco/lock_eco.tcl`): 50 gates and the lock
+  flip-flop, placed in free sites near the APB registers without moving a start cell, the flip-flop spliced into
+  scan chain 18 and clocked from the nearest ungated `pclk` leaf, the 21 dead gates removed, then the touched nets
+  routed again. The base has no spare cells, so this is an all-layer ECO. `make eco-final` runs the flow's finish
+  stage and GDS merge on the result.
+- `signoff/acl_engine_eco1.toml` is the ECO's sign-off configuration: the same locked limits, the patched copy's
+  RTL and bench (`designs/acl_engine_eco1.json`), `files.synth` set to the resynthesized patched RTL, a `[frozen]`
+  table against release 1.1's routed engine (ports, pins, pin order, outline, placement and clock tree, with the
+  removed gates and the new sink listed), and goals on the cells added, removed and moved and the nets rerouted.
+
+What has run: the bench on the patched copy with mutants at three draws (29 of 30 and 20, 18 and 19 of 20) and
+coverage (100% of lines, 99.4% of branches), the four-state reset with the new register and its planted fault, and
+CI. The ECO script ran as far as incremental global routing on a global-routed stand-in of release 1.1's engine,
+where `equiv` and `rtl` passed (record `runs/eco1_trial_01.rst`). The ECO has not yet been routed in detail on
+release 1.1's routed engine nor signed off, and release 1.2 has no `make signoff` run: it is not signed off.
+
+- Rebuild release 1.1: `make engine-final` (and `make signoff-slice`, `make signoff-engine`) in a clean checkout.
+- Rebuild release 1.2: `SIGNOFF_FLAGS=--record make signoff`, which rebuilds release 1.1, applies ECO 1 and signs
+  off the slice, release 1.1's engine and the ECO'd engine, with the project's checks and the hand-off views on the
+  ECO'd engine. Its duration has not been measured yet.
+
 ## Open
 
-No check of release 1.1's sign-off fails, so `signoff/pending` is empty. Still open:
+No check of release 1.1's sign-off fails, so `signoff/pending` is empty. Release 1.2 is open as described above:
+its ECO has not been routed in detail or signed off on release 1.1's routed engine, and its `make signoff` has not
+run. Further:
+
+- The ECO's bench runs took 64 to 76 s together on a loaded machine, against sign-off's guide of 40 s (release
+  1.1's bench took 63 s in the same conditions, 22.7 to 36.7 s in its record); sign-off notes it and passes.
+- `eco/lock_eco.tcl` repeats the access-point retry loop of `flow/scripts/engine_route_eco.tcl`, and
+  `scripts/layout_picture.tcl` the opening of `flow/scripts/save_layout.tcl`, since release 1.1's flow scripts stay
+  as they are.
+- The ECO's `[frozen]` except list was read off the global-routed stand-in (`runs/eco1_trial_01.rst`); it holds for
+  the routed engine only if release 1.1's route ECO left the old cones' gates as they were.
 
 - Engine power-virus hot spots. Sign-off feeds each slice's 40 mW into the engine's grid at the middle of each of
   the slice's M6 supply pins, and in release 1.0 (`route_engine_12`) 57 to 82% of it went up the two M7 straps
