@@ -70,7 +70,7 @@ contain), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, OpenROAD, OpenSTA, Veril
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (on commit f2959a9, 14 minutes at 8 threads; with ECO 1 at commit ca3340e, 44 minutes at 8 threads beside a 14-thread routing run, so it now defaults to 14 threads): bench, mutants and coverage of both levels and of the ECO's configuration on the patched copy, the four-state reset simulations of the frozen and the patched RTL, the slice through placement with its floorplan and placement checks and their planted faults, and early sign-off of the placed slice and of the engine's netlist |
+| `make ci` | the test command (on commit f2959a9, 14 minutes at 8 threads; with ECO 1 at commit ca3340e, 44 minutes at 8 threads and 47 minutes at 14, each beside a 14-thread routing run and a sign-off run; it defaults to 14 threads, and its time on an idle machine has not been measured): bench, mutants and coverage of both levels and of the ECO's configuration on the patched copy, the four-state reset simulations of the frozen and the patched RTL, the slice through placement with its floorplan and placement checks and their planted faults, and early sign-off of the placed slice and of the engine's netlist |
 | `make signoff` | release 1.1 from a clean checkout to GDS, ECO 1 applied to a copy of the sources and routed on release 1.1's engine, `signoff run` on the slice, on release 1.1's engine and on the ECO'd engine, and the project's own checks, those of the engine on the ECO'd engine: floorplan checks, bump feed points, scan flush, IR maps and hot spots, flat timing, four-state reset of the frozen and the patched RTL, hand-off views and their read-back, and the planted faults of the floorplan checks, scan flush, hot spots, reset simulations and read-back. Independent steps run side by side at pinned thread counts: the slice flow at 8, the engine flow at 14, the ECO's routing at 8, and sign-off at 1 (slice, beside the engine flow), 6 (release 1.1's engine) and 8 (ECO), and `build/signoff-run/steps.txt` lists each step's verdict and wall time; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from its sign-off runs |
 | `make signoff-slice`, `make signoff-engine`, `make signoff-eco` | `signoff run` of the routed slice, of release 1.1's engine and of the ECO'd engine, each on its own and on what the flow left in `build/flow`, passing only on SIGNOFF PASS; `SIGNOFF_JOBS` (default 8) and `SIGNOFF_FLAGS` are passed on |
 | `make checks-eco` | the engine's checks, scan flush of the netlist that the ECO's sign-off judged, IR maps, flat timing, the patched RTL's four-state reset, and the hand-off views with their read-back, on the ECO'd engine; each engine check target takes `ENGINE_FINAL` (the folder of the engine's `6_final` files) and `ENGINE_SIGNOFF` (its sign-off run) for this, and they default to release 1.1's engine |
