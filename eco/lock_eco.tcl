@@ -200,6 +200,8 @@ proc unread {net} {
     return [expr {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] <= 1}]
 }
 set removed {}
+# Row spans freed by removed gates and filler, to be filled again.
+set freed {}
 set queue $old_nets
 while {[llength $queue]} {
     set net [$block findNet [lindex $queue 0]]
@@ -233,6 +235,8 @@ while {[llength $queue]} {
         continue
     }
     lappend removed "[$inst getName] ([[$inst getMaster] getName])"
+    set box [$inst getBBox]
+    lappend freed [list [$box xMin] [$box xMax] [$box yMin] [$box yMax] [$inst getOrient]]
     odb::dbInst_destroy $inst
     foreach other $outputs {
         odb::dbNet_destroy $other
@@ -337,6 +341,7 @@ foreach filler $taken {
     }
     if {$overlap} {
         lappend filler_removed "$name ($master_name)"
+        lappend freed [list $x $x1 $y $y1 $orient]
         continue
     }
     set inst [odb::dbInst_create $block $master $name]
@@ -345,12 +350,75 @@ foreach filler $taken {
     $inst setPlacementStatus PLACED
     incr restored
 }
-# The gaps that the new cells leave take filler of their own name, so that
-# no name of the start is used again.
-filler_placement -prefix eco1_filler_ $::env(FILL_CELLS)
+# The gaps that the new cells leave, under removed filler and removed gates,
+# take filler of their own name, so that no name of the start is used again.
+# The flow's filler_placement cannot serve here: it takes the start's filler
+# for free space and places new filler over it.
+proc fill_freed {freed boxes} {
+    set masters {}
+    foreach name $::env(FILL_CELLS) {
+        set master [$::db findMaster $name]
+        if {$master ne "NULL"} {
+            lappend masters [list [$master getWidth] $master]
+        }
+    }
+    # Widest first; among equal widths the flow's order, primary Vt first.
+    set masters [lsort -integer -decreasing -index 0 $masters]
+    set count 0
+    foreach span $freed {
+        lassign $span x0 x1 y0 y1 orient
+        # A flipped cell stands on a row of the unflipped orientation.
+        set orient [string map {MY R0 R180 MX} $orient]
+        set pieces [list [list $x0 $x1]]
+        foreach box $boxes {
+            lassign $box bx0 by0 bx1 by1
+            if {!($by0 < $y1 && $y0 < $by1)} {
+                continue
+            }
+            set cut {}
+            foreach piece $pieces {
+                lassign $piece p0 p1
+                if {$bx1 <= $p0 || $p1 <= $bx0} {
+                    lappend cut $piece
+                    continue
+                }
+                if {$p0 < $bx0} {
+                    lappend cut [list $p0 $bx0]
+                }
+                if {$bx1 < $p1} {
+                    lappend cut [list $bx1 $p1]
+                }
+            }
+            set pieces $cut
+        }
+        foreach piece $pieces {
+            lassign $piece cursor end
+            while {$cursor < $end} {
+                set chosen "NULL"
+                foreach entry $masters {
+                    if {[lindex $entry 0] <= $end - $cursor} {
+                        set chosen [lindex $entry 1]
+                        break
+                    }
+                }
+                if {$chosen eq "NULL"} {
+                    utl::error FLW 989 "ECO: a gap of [expr {$end - $cursor}] DBU at ($cursor, $y0) is narrower than every filler."
+                }
+                set inst [odb::dbInst_create $::block $chosen eco1_filler_$count]
+                incr count
+                $inst setOrient $orient
+                $inst setLocation $cursor $y0
+                $inst setPlacementStatus PLACED
+                incr cursor [$chosen getWidth]
+            }
+        }
+    }
+    return $count
+}
+set filled [fill_freed $freed $boxes]
 global_connect
 check_placement -verbose
-utl::info FLW 998 "ECO: [llength $filler_removed] filler cells removed under new cells, $restored put back."
+utl::info FLW 998 "ECO: [llength $filler_removed] filler cells removed under new cells, $restored put back, $filled new filler cells in the gaps."
 set f [open $eco_dir/removed_filler.txt w]
 puts $f [join $filler_removed \n]
 close $f
