@@ -91,14 +91,15 @@ finish() {
 # Steps that stand on each level's layout
 slice_steps=(slice-views slice-signoff slice-checks slice-scan-flush scan-flush-rejects slice-ir-map slice-ir-hotspots
              ir-hotspots-rejects eco-synth engine-flow)
-engine_steps=(engine-bumps engine-signoff eco-route eco-final)
+engine_steps=(eco-route eco-final)
 eco_steps=(eco-bumps eco-checks layout-checks-reject eco-signoff eco-scan-flush eco-ir-map eco-ir-hotspots flat-timing
            handoff handoff-readback handoff-rejects)
 
 # Thread counts are pinned, since detailed routing at another count gives
 # another layout. The slice flow keeps the 8 threads of release 1.1's record.
-# The engine flow takes 14, since little else can run beside it, and the ECO
-# routes at 8 beside release 1.1's engine sign-off at 6.
+# The engine flow and the ECO's routing take 14, since little else runs
+# beside them. Release 1.1's own engine sign-off is not part of this run: it
+# is make signoff-engine, on the same build.
 
 # ----------------------------------------------------------------------------
 # Patched sources and the reset simulations
@@ -159,16 +160,6 @@ if [ ! -f $engine_results/6_final.gds ]; then
     finish
 fi
 
-# Release 1.1's engine sign-off (6) runs beside the whole ECO lane (8). Each
-# engine sign-off judges the slice's level from the slice's own sign-off run,
-# so both wait for it.
-release_engine() {
-    step engine-bumps make engine-bumps
-    await slice-signoff
-    step engine-signoff make signoff-engine SIGNOFF_JOBS=6 SIGNOFF_FLAGS="$flags"
-}
-release_engine &
-
 # ----------------------------------------------------------------------------
 # ECO 1 on the routed engine
 # ----------------------------------------------------------------------------
@@ -178,10 +169,7 @@ eco_signoff=build/signoff/acl_engine_eco1
 eco_engine=("ENGINE_FINAL=$PWD/$eco_results" "ENGINE_SIGNOFF=$eco_signoff")
 
 # The layout checks need only the ECO's layout and run beside its sign-off.
-# The bump check writes the same drawn file as release 1.1's, so it waits
-# for that one.
 eco_layout_checks() {
-    await engine-bumps
     step eco-bumps make engine-bumps "${eco_engine[@]}"
     step eco-checks make checks-engine "${eco_engine[@]}" ODB=$eco_results/6_final.odb
     step layout-checks-reject make checks-negative "${eco_engine[@]}"
@@ -202,8 +190,8 @@ eco_handoff() {
 
 eco_lane() {
     await eco-synth
-    if step eco-route make eco-route NUM_CORES=8; then
-        step eco-final make eco-final NUM_CORES=8
+    if step eco-route make eco-route NUM_CORES=14; then
+        step eco-final make eco-final NUM_CORES=14
     else
         skip "the ECO did not route" eco-final
     fi
@@ -215,7 +203,7 @@ eco_lane() {
     eco_layout_checks &
 
     await slice-signoff
-    step eco-signoff make signoff-eco SIGNOFF_JOBS=8 SIGNOFF_FLAGS="$flags"
+    step eco-signoff make signoff-eco SIGNOFF_JOBS=12 SIGNOFF_FLAGS="$flags"
 
     # Checks on the ECO's sign-off run, which also read the slice's. The three
     # groups write apart and run side by side on five threads.
