@@ -405,8 +405,8 @@ Chain      Clock        Through   Length       Output after shifting in
 ========== ============ ========= ============ ==================================================
 
 Here s runs from 0 to 7. In release 1.2, ECO 1 puts the lock flip-flop into chain 18, which then holds 260
-flip-flops and presents the shifted data true; the ECO'd engine has not yet been routed, so that figure has not been
-read off a layout. Chain n enters at ``scan_in[n]`` and leaves at ``scan_out[n]``. Each scan flip-flop
+flip-flops and presents the shifted data true; the scan flush of the ECO'd engine of run eco1_route_01 read that
+length and passed (57,797 scan flip-flops in all). That run is not the release run. Chain n enters at ``scan_in[n]`` and leaves at ``scan_out[n]``. Each scan flip-flop
 inverts its data on the way through, so a chain of odd length presents the inverse of what was shifted in. In each
 slice the two chains are the slice's own ``scan_in[1:0]`` and ``scan_out[1:0]``. The chains are stitched by
 location after the clock tree, leaf by leaf, so that shift paths rarely join registers on different leaves.
@@ -551,7 +551,9 @@ spots              slices' middles, worst over the north slices, whose middles f
 slice views        The slice's timing views, which the engine's flow and sign-off read, are still written with an
                    ideal edge at the slice's ``clk`` pin; flat timing of both levels checks across that boundary.
 release 1.2        ECO 1 adds the LOCK register at offset 0x30 (interface document, section 4.5) and changes no port,
-                   pin, outline or clock. It has run on a global-routed stand-in of the engine only
-                   (``runs/eco1_trial_01.rst``); the ECO'd engine is neither routed nor signed off, so every figure
+                   pin, outline or clock. Run eco1_route_01 routed it on a rebuild of release 1.1's engine: its
+                   sign-off passed 29 checks, ``frozen`` among them, and failed ``goals`` (232 nets rerouted,
+                   goal 220) and ``record``; hold at FF +7.21 ps on the lock flip-flop's scan link, setup +19.94
+                   ps at SS, IR and power as release 1.1's. Release 1.2 is not signed off, so every other figure
                    in these notes is release 1.1's.
 ================== ================================================================================================

@@ -332,3 +332,15 @@ global routing, DRC the count of sign-off's deck. Areas are standard-cell areas 
      -
      -
      -
+   * - eco1_route_01
+     - engine
+     - ECO 1 on a rebuild of release 1.1's routed engine: 51 cells added, 21 removed, 0 moved, 232 nets rerouted;
+       routed in detail (two attempts, 0 violations), finish and GDS; sign-off 29 passed, ``frozen``, ``equiv``
+       and ``rtl`` among them, FAIL on ``goals`` (232 nets rerouted, goal 220) and ``record`` (no row yet);
+       project checks pass (scan flush with chain 18 at 260, flat timing, IR, hand-off read-back)
+     - +19.94
+     - 0
+     - +7.21
+     -
+     - 0
+     - 3,412

@@ -5,12 +5,13 @@ holds 2,048 five-tuple rules in eight slice partitions of four fakeram7_64x256 S
 three keys per 56-cycle pass and returns the highest-priority matching rule for each key. It is implemented in ASAP7
 at 1.0 GHz with OpenROAD-flow-scripts and the project's own Tcl hooks. The specification is in `doc/`.
 
-![Routed engine](runs/img/engine_route_small.png)
+![Routed engine with ECO 1, supply layers above M7 hidden (run eco1_route_01)](runs/img/engine_eco1_small.png)
 
 ## Status
 
 Release 1.2, which adds the rule-table lock as ECO 1 on release 1.1's routed engine, is in progress and not signed
-off (section Release 1.2 below). Release 1.1 is the signed-off release.
+off: the ECO is routed and its sign-off passes 29 checks, `frozen` among them, but fails `goals` and `record`
+(run `eco1_route_01`, section Release 1.2 below). Release 1.1 is the signed-off release.
 
 Release 1.1 is cut at commit 9144d05 and supersedes release 1.0 (commit 50127e5). It carries the engine's M7 straps
 over the slices at twice the core's density (commit ac0096b), against the power-virus hot spots that release
@@ -71,7 +72,7 @@ contain), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, OpenROAD, OpenSTA, Veril
 | Command | What it does |
 |---|---|
 | `make ci` | the test command (on commit f2959a9, 14 minutes at 8 threads; with ECO 1 at commit ca3340e, 44 minutes at 8 threads and 47 minutes at 14, each beside a 14-thread routing run and a sign-off run; it defaults to 14 threads, and its time on an idle machine has not been measured): bench, mutants and coverage of both levels and of the ECO's configuration on the patched copy, the four-state reset simulations of the frozen and the patched RTL, the slice through placement with its floorplan and placement checks and their planted faults, and early sign-off of the placed slice and of the engine's netlist |
-| `make signoff` | release 1.1 from a clean checkout to GDS, ECO 1 applied to a copy of the sources and routed on release 1.1's engine, `signoff run` on the slice, on release 1.1's engine and on the ECO'd engine, and the project's own checks, those of the engine on the ECO'd engine: floorplan checks, bump feed points, scan flush, IR maps and hot spots, flat timing, four-state reset of the frozen and the patched RTL, hand-off views and their read-back, and the planted faults of the floorplan checks, scan flush, hot spots, reset simulations and read-back. Independent steps run side by side at pinned thread counts: the slice flow at 8, the engine flow at 14, the ECO's routing at 8, and sign-off at 1 (slice, beside the engine flow), 6 (release 1.1's engine) and 8 (ECO), and `build/signoff-run/steps.txt` lists each step's verdict and wall time; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from its sign-off runs |
+| `make signoff` | release 1.1 from a clean checkout to GDS, ECO 1 applied to a copy of the sources and routed on release 1.1's engine, `signoff run` on the slice and on the ECO'd engine, and the project's own checks, those of the engine on the ECO'd engine: floorplan checks, bump feed points, scan flush, IR maps and hot spots, flat timing, four-state reset of the frozen and the patched RTL, hand-off views and their read-back, and the planted faults of the floorplan checks, scan flush, hot spots, reset simulations and read-back. Release 1.1's own engine sign-off is not in this run: `make signoff-engine` runs it on the same build. Independent steps run side by side at pinned thread counts: the slice flow at 8, the engine flow and the ECO's routing at 14, and sign-off at 1 (slice, beside the engine flow) and 12 (ECO), and `build/signoff-run/steps.txt` lists each step's verdict and wall time; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from its sign-off runs |
 | `make signoff-slice`, `make signoff-engine`, `make signoff-eco` | `signoff run` of the routed slice, of release 1.1's engine and of the ECO'd engine, each on its own and on what the flow left in `build/flow`, passing only on SIGNOFF PASS; `SIGNOFF_JOBS` (default 8) and `SIGNOFF_FLAGS` are passed on |
 | `make checks-eco` | the engine's checks, scan flush of the netlist that the ECO's sign-off judged, IR maps, flat timing, the patched RTL's four-state reset, and the hand-off views with their read-back, on the ECO'd engine; each engine check target takes `ENGINE_FINAL` (the folder of the engine's `6_final` files) and `ENGINE_SIGNOFF` (its sign-off run) for this, and they default to release 1.1's engine |
 | `make slice-final`, `make slice-views` | the slice to GDS, then its timing views (one corner a session) and abstract |
@@ -142,28 +143,49 @@ rebuilds release 1.1:
 
 What has run: the bench on the patched copy with mutants at three draws (29 of 30 and 20, 18 and 19 of 20) and
 coverage (100% of lines, 99.4% of branches), the four-state reset with the new register and its planted fault, and
-CI. The ECO script ran as far as incremental global routing on a global-routed stand-in of release 1.1's engine,
-where `equiv` and `rtl` passed (record `runs/eco1_trial_01.rst`). The ECO has not yet been routed in detail on
-release 1.1's routed engine nor signed off, and release 1.2 has no `make signoff` run: it is not signed off.
+CI. Run `eco1_route_01` (record `runs/eco1_route_01.rst`) made the ECO on a rebuild of release 1.1's routed engine
+(commit f2959a9, engine at 14 threads), routed it in detail (two attempts, the first stopped by an access point
+on an untouched net; 0 violations, 118 min at 14 threads), ran the finish stage and GDS, and signed it off at 12
+jobs (56 min):
+
+- `signoff run signoff/acl_engine_eco1.toml`: 29 checks passed, `frozen`, `equiv` and `rtl` among them, but
+  SIGNOFF FAIL on two: `goals`, where 232 nets were rerouted against the goal of at most 220 set before the run
+  (detailed routing's repairs rerouted 123 nets of the base beside the ECO's 109), and `record`, since
+  `runs/signoff.csv` has no row for the ECO's configuration until a `--record` run writes one.
+- `[frozen]`: 51 cells added, 21 removed, 0 moved, 0 resized; ports, pins, pin order, outline, placement and clock
+  tree unchanged beyond the listed 21 gates and the new sink.
+- Setup +19.94 ps at SS (release 1.1 +21.27 ps), hold +7.21 ps at FF (+15.17 ps; the new worst is the lock
+  flip-flop's own scan link), IR 1.090% VDD and 1.125% VSS, power 327.45 mW, cell area 3,411.95 um2 (3,409.43).
+- `make checks-eco`: floorplan checks, scan flush (19 chains, 57,797 flip-flops, chain 18 at 260), IR maps and
+  hot spots, flat timing at SS and FF in both modes (setup +7.2 ps, hold +5.9 ps), four-state reset and hand-off
+  views with their read-back at SS, TT and FF all passed, and every planted fault failed.
+
+Release 1.2 has no `make signoff` run and is not signed off.
 
 - Rebuild release 1.1: `make engine-final` (and `make signoff-slice`, `make signoff-engine`) in a clean checkout.
 - Rebuild release 1.2: `SIGNOFF_FLAGS=--record make signoff`, which rebuilds release 1.1, applies ECO 1 and signs
-  off the slice, release 1.1's engine and the ECO'd engine, with the project's checks and the hand-off views on the
-  ECO'd engine. Its duration has not been measured yet.
+  off the slice and the ECO'd engine, with the project's checks and the hand-off views on the ECO'd engine.
+  Release 1.1's own engine sign-off is `make signoff-engine` on the same build. Its duration has not been
+  measured as one run. From this machine's runs (15 cores): slice flow about 1 h 40 min at 8 threads, engine flow
+  about 4 h at 14 (beside other work), ECO routing 2 h and finish 9 min at 14, ECO sign-off 56 min at 12; in
+  sequence about 8.5 to 9 hours, which is more than a session.
 
 ## Open
 
 No check of release 1.1's sign-off fails, so `signoff/pending` is empty. Release 1.2 is open as described above:
-its ECO has not been routed in detail or signed off on release 1.1's routed engine, and its `make signoff` has not
-run. Further:
+the ECO's sign-off fails on `goals` (nets rerouted) and `record`, and its `make signoff` has not run and, from the
+stages' measured times, does not fit in a session on this machine. Further:
 
 - The ECO's bench runs took 64 to 76 s together on a loaded machine, against sign-off's guide of 40 s (release
   1.1's bench took 63 s in the same conditions, 22.7 to 36.7 s in its record); sign-off notes it and passes.
 - `eco/lock_eco.tcl` repeats the access-point retry loop of `flow/scripts/engine_route_eco.tcl`, and
   `scripts/layout_picture.tcl` the opening of `flow/scripts/save_layout.tcl`, since release 1.1's flow scripts stay
   as they are.
-- The ECO's `[frozen]` except list was read off the global-routed stand-in (`runs/eco1_trial_01.rst`); it holds for
-  the routed engine only if release 1.1's route ECO left the old cones' gates as they were.
+- The ECO's filler fill (`eco/lock_eco.tcl`, which fills only the row spans that the ECO freed, since the flow's
+  `filler_placement` places over the start's filler) has not been seen to fail on a bad input.
+- The ECO's hold is +7.21 ps at FF on its own scan link, below the flow's 15 ps margin; no hold buffer was added.
+- The 1.33 ps of setup and 1,822 um of wire between release 1.1's record and `eco1_route_01` were not traced, since
+  the rebuilt start's own sign-off was not run.
 
 - Engine power-virus hot spots. Sign-off feeds each slice's 40 mW into the engine's grid at the middle of each of
   the slice's M6 supply pins, and in release 1.0 (`route_engine_12`) 57 to 82% of it went up the two M7 straps
