@@ -10,7 +10,9 @@ ECO 1 of release 1.2 adds the rule-table lock (LOCK at offset 0x30; Sunrose-ACL 
 4.5 and 4.6). This run made it on a routed release 1.1 engine, routed it in detail, ran the finish stage and GDS,
 and ran ``signoff run signoff/acl_engine_eco1.toml -j 12`` and ``make checks-eco`` on the result. It is not the
 release run: the start database came from a rebuild of release 1.1 from an empty folder at commit f2959a9 (slice
-at 8 threads, engine at 14), whose own sign-off was not run here. That rebuild's detailed routing ran the release
+at 8 threads, engine at 14). ``make signoff-engine SIGNOFF_JOBS=14`` on that start (49 min 9 s) gave ``SIGNOFF PASS
+acl_engine: 30 passed``, its ``record`` check 17 of 17 against release 1.1's row of ``runs/signoff.csv`` (setup
++21.27 ps, hold +15.17 ps, cell area 3,409.4 um2, wire 463,620 um), so the start equals release 1.1's record. That rebuild's detailed routing ran the release
 1.1 record's violation counts pass for pass, and its route ECO's rounds started as the record's did
 (``runs/eco1_trial_01.rst``). The ECO's scripts are those of the commit that adds this record; the ECO routed at
 14 threads, the count that ``make signoff`` pins for it.
@@ -95,7 +97,8 @@ The goal is left as it was set before the run, so this miss stands.
 Before and after
 ================
 
-Before: release 1.1's sign-off record (``runs/signoff.csv``, run ``route_engine_15``). After: this run.
+Before: the start's own sign-off, equal to release 1.1's record (``runs/signoff.csv``, run ``route_engine_15``).
+After: this run.
 
 ================================ ========================= ===============================================
 Figure                           Release 1.1               ECO 1 (eco1_route_01)
@@ -113,8 +116,9 @@ synthesized cells                18,425                    18,337 (patched RTL)
 ================================ ========================= ===============================================
 
 The ECO's worst hold is its own scan link, from the lock flip-flop to its neighbour in the chain, 7.8 ps under the
-flow's 15 ps margin and above zero. The 1.33 ps of setup lost on a spine path, and the 1,822 um of wire, were not
-traced: the start's own sign-off was not run, so they may belong to the rebuild rather than to the ECO.
+flow's 15 ps margin and above zero. Since the start equals the record, the 1.33 ps of setup lost on a spine path
+and the 1,822 um of wire come from the ECO's routing; which of the 123 nets that detailed routing rerouted
+beside the ECO's own gives them was not traced.
 
 Project checks on the ECO'd engine
 ==================================
@@ -141,4 +145,4 @@ Not done
 ========
 
 The release run (one ``make signoff`` from an empty ``build/``), ``--record`` and ``--release`` runs of the ECO's
-configuration, and sign-off of the start database itself.
+configuration.

@@ -144,7 +144,7 @@ rebuilds release 1.1:
 What has run: the bench on the patched copy with mutants at three draws (29 of 30 and 20, 18 and 19 of 20) and
 coverage (100% of lines, 99.4% of branches), the four-state reset with the new register and its planted fault, and
 CI. Run `eco1_route_01` (record `runs/eco1_route_01.rst`) made the ECO on a rebuild of release 1.1's routed engine
-(commit f2959a9, engine at 14 threads), routed it in detail (two attempts, the first stopped by an access point
+(commit f2959a9, engine at 14 threads; its own sign-off passed, 30 checks, equal to release 1.1's record), routed it in detail (two attempts, the first stopped by an access point
 on an untouched net; 0 violations, 118 min at 14 threads), ran the finish stage and GDS, and signed it off at 12
 jobs (56 min):
 
@@ -184,8 +184,9 @@ stages' measured times, does not fit in a session on this machine. Further:
 - The ECO's filler fill (`eco/lock_eco.tcl`, which fills only the row spans that the ECO freed, since the flow's
   `filler_placement` places over the start's filler) has not been seen to fail on a bad input.
 - The ECO's hold is +7.21 ps at FF on its own scan link, below the flow's 15 ps margin; no hold buffer was added.
-- The 1.33 ps of setup and 1,822 um of wire between release 1.1's record and `eco1_route_01` were not traced, since
-  the rebuilt start's own sign-off was not run.
+- The ECO's routing cost 1.33 ps of setup on a spine path and 1,822 um of wire against its start, whose own
+  sign-off (`make signoff-engine`, SIGNOFF PASS, 30 checks, `record` 17 of 17) equals release 1.1's record; which
+  of the 123 base nets that detailed routing rerouted gives them was not traced.
 
 - Engine power-virus hot spots. Sign-off feeds each slice's 40 mW into the engine's grid at the middle of each of
   the slice's M6 supply pins, and in release 1.0 (`route_engine_12`) 57 to 82% of it went up the two M7 straps
