@@ -31,7 +31,7 @@ Port                  Dir   Width Clock   Function
 ``res_tag``           out   16    clk     tag of the key
 ``res_hit``           out   1     clk     1 when some rule matched
 ``res_index``         out   11    clk     global index of the matching rule with the highest priority, 0 without a hit
-``pclk``              in    1             APB clock, any frequency up to 100 MHz, asynchronous to ``clk``
+``pclk``              in    1             APB clock, any frequency from 50 to 100 MHz, asynchronous to ``clk``
 ``presetn``           in    1     async   APB-domain reset, active low
 ``apb_paddr``         in    12    pclk    byte address; bits [1:0] are ignored
 ``apb_psel``          in    1     pclk    select

@@ -28,7 +28,7 @@ Pass length                     56 cycles
 Throughput                      53.6 million lookups per second at 1.0 GHz
 Latency without contention      68 cycles from key accepted to result presented
 Rule write                      about 115 cycles of one slice, over APB
-Clocks                          ``clk`` 1.0 GHz, ``pclk`` up to 100 MHz, asynchronous
+Clocks                          ``clk`` 1.0 GHz, ``pclk`` 50 to 100 MHz, asynchronous
 Modes                           ``func`` and ``shift`` (both clocks at 100 MHz)
 Process                         ASAP7, signed off at SS (0.63 V, 100 C) and FF
 =============================== ==========================================================
