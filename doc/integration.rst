@@ -554,6 +554,7 @@ release 1.2        ECO 1 adds the LOCK register at offset 0x30 (interface docume
                    pin, outline or clock. Run eco1_route_01 routed it on a rebuild of release 1.1's engine: its
                    sign-off passed 29 checks, ``frozen`` among them, and failed ``goals`` (232 nets rerouted,
                    goal 220) and ``record``; hold at FF +7.21 ps on the lock flip-flop's scan link, setup +19.94
-                   ps at SS, IR and power as release 1.1's. Release 1.2 is not signed off, so every other figure
-                   in these notes is release 1.1's.
+                   ps at SS, IR and power as release 1.1's. The goal on rerouted nets is not met and stands as a
+                   listed miss of sign-off. Release 1.2 is not signed off, so every other figure in these notes
+                   is release 1.1's.
 ================== ================================================================================================

@@ -106,6 +106,11 @@ reason = "scan flip-flops are swapped in and stitched by the flow after synthesi
 # goals allow for twice that. Each new gate drives one new net and reads two
 # or three nets of the base, and the scan link and clock leaf of the new
 # flip-flop are routed again.
+#
+# The routed ECO (run eco1_route_01) meets the goals on cells and misses the
+# one on rerouted nets: 232 against at most 220, since detailed routing's
+# repairs reroute 123 nets of the base beside the ECO's 109. The goal stands
+# as set, and the miss is listed in signoff/pending.
 [[goal]]
 figure = "cells_added"
 max    = 110

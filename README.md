@@ -10,8 +10,9 @@ at 1.0 GHz with OpenROAD-flow-scripts and the project's own Tcl hooks. The speci
 ## Status
 
 Release 1.2, which adds the rule-table lock as ECO 1 on release 1.1's routed engine, is in progress and not signed
-off: the ECO is routed and its sign-off passes 29 checks, `frozen` among them, but fails `goals` and `record`
-(run `eco1_route_01`, section Release 1.2 below). Release 1.1 is the signed-off release.
+off: the ECO is routed and its sign-off passes 29 checks, `frozen` among them, but misses the goal on rerouted nets
+(232 against at most 220), a miss listed in `signoff/pending`, and fails `record` until a `--record` run writes the
+ECO's row (run `eco1_route_01`, section Release 1.2 below). Release 1.1 is the signed-off release.
 
 Release 1.1 is cut at commit 9144d05 and supersedes release 1.0 (commit 50127e5). It carries the engine's M7 straps
 over the slices at twice the core's density (commit ac0096b), against the power-virus hot spots that release
@@ -25,8 +26,8 @@ and on the same build the read-back then passed at all three corners (output set
 signoff` from an empty `build/`, on commit 74b8ea8 (the same code as 9144d05), passed all 22 steps, the read-back
 among them, with the same sign-off figures (runs `route_slice_10` and `route_engine_16`, 4 h 23 min), and `signoff run
 --release` passed again on its build. `runs/signoff.csv` holds both levels' rows from the first run (the second wrote the same),
-and `signoff/pending` is empty. The engine's worst drop fell from 9.89 to 7.88 mV on VSS (1.412% to 1.125%) and from
-9.17 to 7.63 mV on VDD (1.310% to 1.090%). What is still open is listed under Open below.
+and `signoff/pending` has no row of release 1.1. The engine's worst drop fell from 9.89 to 7.88 mV on VSS (1.412%
+to 1.125%) and from 9.17 to 7.63 mV on VDD (1.310% to 1.090%). What is still open is listed under Open below.
 
 The targets against the measured results are given in the following table. Each figure names the run that made it
 (records in `runs/`).
@@ -114,7 +115,8 @@ has a row in `signoff/pending` until it passes on the routed levels.
   74b8ea8 with an empty `build/`, 02:51 to 07:14 UTC (15,809 s at 8 threads): all 22 steps passed, SIGNOFF PASS at
   both levels with the first run's figures (runs `route_slice_10` and `route_engine_16`), the read-back at SS, TT and
   FF among them. `signoff run --release` on that build: slice 29 checks, engine 30, both SIGNOFF PASS.
-- Open: `signoff/pending` has no row. Outside sign-off, the items under Open below.
+- Open: `signoff/pending` has no row of release 1.1 (its one row is ECO 1's, section Release 1.2). Outside
+  sign-off, the items under Open below.
 - Rebuild: `SIGNOFF_FLAGS=--record make signoff` in a clean checkout (give `build/` a fresh folder); `make handoff`
   then writes the hand-off views, which `make signoff` also writes and reads back.
 - Targets: the table above, from the release run.
@@ -152,6 +154,9 @@ jobs (56 min):
   SIGNOFF FAIL on two: `goals`, where 232 nets were rerouted against the goal of at most 220 set before the run
   (detailed routing's repairs rerouted 123 nets of the base beside the ECO's 109), and `record`, since
   `runs/signoff.csv` has no row for the ECO's configuration until a `--record` run writes one.
+- The goal on rerouted nets stays at 220 and its miss is listed in `signoff/pending`
+  (`acl_engine_eco1:goals:nets_rerouted`, 232 against 220). A run of the ECO's configuration that fails only there
+  ends SIGNOFF OPEN, which is not a sign-off, and `make signoff-eco` and `make signoff` fail on it.
 - `[frozen]`: 51 cells added, 21 removed, 0 moved, 0 resized; ports, pins, pin order, outline, placement and clock
   tree unchanged beyond the listed 21 gates and the new sink.
 - Setup +19.94 ps at SS (release 1.1 +21.27 ps), hold +7.21 ps at FF (+15.17 ps; the new worst is the lock
@@ -160,7 +165,7 @@ jobs (56 min):
   hot spots, flat timing at SS and FF in both modes (setup +7.2 ps, hold +5.9 ps), four-state reset and hand-off
   views with their read-back at SS, TT and FF all passed, and every planted fault failed.
 
-Release 1.2 has no `make signoff` run and is not signed off.
+Release 1.2 has no `make signoff` run on this machine and is not signed off.
 
 - Rebuild release 1.1: `make engine-final` (and `make signoff-slice`, `make signoff-engine`) in a clean checkout.
 - Rebuild release 1.2: `SIGNOFF_FLAGS=--record make signoff`, which rebuilds release 1.1, applies ECO 1 and signs
@@ -172,10 +177,17 @@ Release 1.2 has no `make signoff` run and is not signed off.
 
 ## Open
 
-No check of release 1.1's sign-off fails, so `signoff/pending` is empty. Release 1.2 is open as described above:
-the ECO's sign-off fails on `goals` (nets rerouted) and `record`, and its `make signoff` has not run and, from the
-stages' measured times, does not fit in a session on this machine. Further:
+No check of release 1.1's sign-off fails, so `signoff/pending` has no row of release 1.1. Release 1.2 is open as
+described above: the ECO's sign-off misses the goal on rerouted nets (232 against at most 220, the one row of
+`signoff/pending`) and fails `record` until a `--record` run, and its `make signoff` has not run on this machine
+and, from the stages' measured times, does not fit in a session here. Further:
 
+- The goal on rerouted nets is not met. The ECO routes 109 nets again, and detailed routing's repair passes
+  (1,047 violations left after the first pass of the second attempt in `eco1_route_01`) reroute 123 nets of the
+  base beside them; which violations drew in which base nets was not traced. Meeting the goal needs a change to the
+  ECO's placement or routing that leaves fewer violations to repair; none has been made, and judging one needs a
+  rebuild of release 1.1's engine and the ECO's routing, about 7 h 40 min of this machine's runs (slice and engine
+  flows and the ECO's routing), more than a session.
 - The ECO's bench runs took 64 to 76 s together on a loaded machine, against sign-off's guide of 40 s (release
   1.1's bench took 63 s in the same conditions, 22.7 to 36.7 s in its record); sign-off notes it and passes.
 - `eco/lock_eco.tcl` repeats the access-point retry loop of `flow/scripts/engine_route_eco.tcl`, and
